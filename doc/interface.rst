@@ -5,7 +5,7 @@ Bandicoot-EMLU looks up a packet's key in eight exact-match tables, one per
 stage partition, and returns one result slot per table. This page gives what
 is seen at the ports and in the configuration registers, exactly enough to
 build a model of the unit and to verify it. Sizes use ``SEG_W``, the segment
-width, which is set in ``rtl/emlu_defs.vh`` and is 80 bits in this revision.
+width, which is set in ``rtl/emlu_defs.vh`` and is 88 bits in this revision.
 
 Ports of ``emlu_top``
 ---------------------
@@ -140,7 +140,7 @@ significant bit with a zero start value::
         if f: s = s xor P[b]
     index[b] = s
 
-For example, with ``SEG_W`` = 80, an all-zero ``X`` gives index 0 in every
+For example, with ``SEG_W`` = 88, an all-zero ``X`` gives index 0 in every
 bank, and ``X`` with only bit 0 set gives ``P[b]``.
 
 Lookup of one table

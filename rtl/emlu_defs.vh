@@ -4,7 +4,7 @@
 `define EMLU_DEFS_VH
 
 // Segment width, chosen at trial synthesis (64 to 88)
-`define EMLU_SEG_W 80
+`define EMLU_SEG_W 88
 
 `define EMLU_KEY_W 384
 `define EMLU_META_W 128
