@@ -216,9 +216,11 @@ entry or action-data write to table       The write waits until no lookup that h
                                           lookup sees only old or only new entries.
 write and a one-pass lookup on the        Decided by arrival order: the lookup sees the
 same entry                                new word only if the write arrived first.
-the two halves of a move and a lookup     A lookup between the halves finds both copies;
-                                          they are equal, so the result is the same. No
-                                          lookup misses a key that a move carries.
+the two halves of a move and a lookup     No lookup reads the table between the two
+                                          halves, since new lookups stop while a write
+                                          waits and no lookup in flight has passes to come
+                                          on it. A lookup finds the entry at its old place
+                                          or at its new one, so a move never hides a key.
 two matching banks                        The lowest bank wins.
 configuration register write and          The register write waits until no lookup is in
 lookups in flight                         flight, so every packet sees one ``K`` and one
