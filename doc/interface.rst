@@ -37,8 +37,8 @@ Parser link
 A packet moves on a rising edge of ``clk`` at which ``parser_valid`` and
 ``parser_ready`` are both 1. The parser holds ``parser_valid``,
 ``parser_key`` and ``parser_meta`` until that edge. ``parser_ready`` comes
-from a register and does not depend on ``parser_valid`` in the same cycle, so
-it can fall while the parser waits. It stays high for as long as the unit can
+from a register, gated only by the reset, and does not depend on
+``parser_valid`` in the same cycle, so it can fall while the parser waits. It stays high for as long as the unit can
 take a packet every cycle, which is the case while the arbiter has free slots.
 
 A packet with ``parser_meta[127]`` = 0 is a lookup packet. A packet with
@@ -237,10 +237,11 @@ Reset
 two-stage synchronizer. The unit has one functional clock domain, so this is
 its only reset. Its effects are these.
 
-- ``parser_ready`` and ``result_valid`` are 0 while the reset acts.
-  ``parser_ready`` falls at least one cycle before the logic behind it enters
-  reset and rises at least one cycle after it leaves, so no packet is taken
-  while that logic is in reset.
+- ``parser_ready`` and ``result_valid`` fall as soon as ``rst_n`` is
+  asserted, since both are gated by the synchronizer's output, and stay 0
+  while the reset acts. ``parser_ready`` falls at least one cycle before the
+  logic behind it enters reset and rises at least one cycle after it leaves,
+  so no packet is taken while that logic is in reset.
 - Packets and writes in flight are dropped. A lookup packet taken before
   the reset gives no result, and a write or the second half of a move may or
   may not have been done.
