@@ -1,0 +1,141 @@
+# Bandicoot-EMLU build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := all
+
+BUILD := build
+STAMPS := $(BUILD)/stamps
+
+# Threads
+LAYOUT_THREADS ?= 6
+SYNTH_THREADS ?= 2
+
+# Kit
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+KIT_LIB := $(PLATFORM_DIR)/lib/NLDM
+KIT_LEF := $(PLATFORM_DIR)/lef
+VTS := LVT RVT SLVT
+kit_liberty = $(foreach vt,$(VTS),\
+    $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+    $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(KIT_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+LIBERTY_SS := $(strip $(call kit_liberty,SS))
+LIBERTY_TT := $(strip $(call kit_liberty,TT))
+LIBERTY_FF := $(strip $(call kit_liberty,FF))
+MACRO_LIBERTY := $(KIT_LIB)/fakeram_256x128.lib $(KIT_LIB)/fakeram_256x64.lib
+LEF_FILES := $(KIT_LEF)/asap7_tech_1x_201209.lef \
+    $(foreach vt,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram_256x64.lef
+export PLATFORM_DIR LIBERTY_SS LIBERTY_TT LIBERTY_FF MACRO_LIBERTY LEF_FILES
+
+# RTL
+RTL_INC := rtl
+STAGE_RTL := $(sort $(wildcard rtl/emlu_stage*.v)) rtl/emlu_sram_256x128.v rtl/emlu_sram_256x64.v \
+    rtl/emlu_clock_gate.v
+
+# Content stamps
+# A step depends on a stamp of its inputs' checksums and settings, not on the
+# inputs themselves. The stamp is rewritten only when that text changes, so a
+# touched but unchanged file reruns nothing.
+# $(call content_stamp,NAME,FILES,SETTINGS)
+define content_stamp
+$(STAMPS)/$(1).md5: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ md5sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+FORCE:
+.PHONY: FORCE all ci ci-flow model clean-stage synth-stage floorplan-stage place-stage views-stage \
+    equiv-stage check-floorplan-stage early-stage bench-stage
+
+all: place-stage views-stage
+
+# Tool commands and the rules that call them
+include tools/tools.mk
+
+# Stage partition
+STAGE_DIR := $(BUILD)/emlu_stage
+STAGE_FLOW := flow/lib.tcl flow/emlu_stage/setup.tcl
+STAGE_SDC := constraints/emlu_stage_func.sdc
+PLACE_DENSITY ?= 0.6
+
+$(STAGE_DIR)/%: export FLOW_BUILD_DIR := $(STAGE_DIR)
+$(STAGE_DIR)/%: export FLOW_THREADS := $(LAYOUT_THREADS)
+$(STAGE_DIR)/%: export FLOW_SDC := $(STAGE_SDC)
+$(STAGE_DIR)/%: export PLACE_DENSITY := $(PLACE_DENSITY)
+
+$(eval $(call content_stamp,emlu_stage.synth,$(STAGE_RTL) $(RTL_INC)/emlu_defs.vh $(STAGE_SDC) $(SYNTH_SCRIPT),\
+    $(SYNTH_VERSION) $(LIBERTY_SS) $(MACRO_LIBERTY)))
+$(eval $(call content_stamp,emlu_stage.floorplan,$(STAGE_DIR)/1_synth.v $(STAGE_SDC) $(STAGE_FLOW) \
+    flow/emlu_stage/floorplan.tcl flow/emlu_stage/pdn.tcl,$(PNR_VERSION) $(LEF_FILES)))
+$(eval $(call content_stamp,emlu_stage.place,$(STAGE_DIR)/2_floorplan.odb $(STAGE_SDC) $(STAGE_FLOW) \
+    flow/emlu_stage/place.tcl,$(PNR_VERSION) $(PLACE_DENSITY)))
+$(eval $(call content_stamp,emlu_stage.equiv,$(STAGE_RTL) $(RTL_INC)/emlu_defs.vh $(STAGE_DIR)/3_place.v \
+    $(STAGE_DIR)/1_synth.v $(EQUIV_JOB),$(EQUIV_VERSION)))
+$(eval $(call content_stamp,emlu_stage.views,$(STAGE_DIR)/3_place.odb $(STAGE_SDC) $(STAGE_FLOW) \
+    flow/emlu_stage/views.tcl,$(PNR_VERSION)))
+
+$(STAGE_DIR)/1_synth.v: $(STAMPS)/emlu_stage.synth.md5
+	$(call run_synth,emlu_stage,$(STAGE_RTL),$(STAGE_SDC),$@,)
+
+$(STAGE_DIR)/2_floorplan.odb $(STAGE_DIR)/2_floorplan.def &: $(STAMPS)/emlu_stage.floorplan.md5
+	$(call run_pnr,flow/emlu_stage/floorplan.tcl,$(STAGE_DIR)/logs/2_floorplan.log)
+
+$(STAGE_DIR)/3_place.odb $(STAGE_DIR)/3_place.def $(STAGE_DIR)/3_place.v &: $(STAMPS)/emlu_stage.place.md5
+	$(call run_pnr,flow/emlu_stage/place.tcl,$(STAGE_DIR)/logs/3_place.log)
+
+STAGE_VIEWS := $(STAGE_DIR)/emlu_stage.lef $(foreach corner,SS TT FF,$(STAGE_DIR)/emlu_stage_$(corner).lib)
+
+# Each corner's timing model is written in a session of its own, so that no
+# other corner's clock-to-output leaks into it.
+$(STAGE_VIEWS) &: $(STAMPS)/emlu_stage.views.md5
+	$(call run_pnr,flow/emlu_stage/views.tcl,$(STAGE_DIR)/logs/views_SS.log,FLOW_CORNERS=SS)
+	$(call run_pnr,flow/emlu_stage/views.tcl,$(STAGE_DIR)/logs/views_TT.log,FLOW_CORNERS=TT)
+	$(call run_pnr,flow/emlu_stage/views.tcl,$(STAGE_DIR)/logs/views_FF.log,FLOW_CORNERS=FF)
+
+synth-stage: $(STAGE_DIR)/1_synth.v
+floorplan-stage: $(STAGE_DIR)/2_floorplan.odb
+place-stage: $(STAGE_DIR)/3_place.odb
+views-stage: $(STAGE_VIEWS)
+equiv-stage: $(STAGE_DIR)/equiv/pass
+
+$(STAGE_DIR)/equiv/pass: $(STAMPS)/emlu_stage.equiv.md5
+	$(call run_equiv,emlu_stage,$(STAGE_RTL),$(STAGE_DIR)/3_place.v,$(STAGE_DIR)/1_synth.stages,$(@D))
+
+check-floorplan-stage: $(STAGE_DIR)/3_place.def
+	$(call run_pnr_check,scripts/check_floorplan.tcl,$(STAGE_DIR)/logs/check_floorplan.log,\
+	    CHECK_LEVEL=emlu_stage CHECK_DEF=$(STAGE_DIR)/3_place.def)
+
+# Sign-off runs
+# The early run holds the constraints and taps of the placed DEF to the
+# limits. The bench group runs the testbench, which tests the partition where
+# it stands in the top.
+early-stage: $(STAGE_DIR)/3_place.def
+	signoff run signoff/emlu_stage.toml --early $(STAGE_DIR)/3_place.def --out $(BUILD)/signoff_early_stage
+
+bench-stage:
+	signoff run signoff/emlu_stage.toml --only lock,design,bench --out $(BUILD)/signoff_bench_stage
+
+# CI
+# The partition through placement with its layout checks, the proof of the
+# placed netlist against the RTL, and the floorplan and scan targets
+ci-flow: place-stage equiv-stage check-floorplan-stage
+
+ci: ci-flow early-stage bench-stage
+
+model:
+	$(MAKE) -C model
+
+clean-stage:
+	rm -rf $(STAGE_DIR) $(STAMPS)/emlu_stage.*
+
+# Top level
+# Its rules add the top's targets to all and ci, and call the same tool rules.
+-include flow/emlu_top/rules.mk

@@ -1,0 +1,44 @@
+# emlu_stage in functional mode (ps, fF)
+
+# Clock
+create_clock -name clk -period 943 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Mode
+# Shift is off in functional mode, so the scan enable is held low.
+set_case_analysis 0 [get_ports scan_en]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAMs have a typical view only, so they carry 10% each way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+
+# Drivers and loads
+# The neighbouring partition's port buffer drives each input across the 4 um
+# channel, and each output drives that buffer and the channel wire.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 2 [all_outputs]
+
+# Port budgets
+# Each port is a register one cycle away from a register of the neighbouring
+# partition. Each side keeps 300 ps of the cycle for its flop, port buffer,
+# wire and hold cells, which leaves 943 - 30 - 300 = 613 ps outside.
+# The earliest input is the fastest clock-to-output of a neighbour at FF
+# (36 ps) less the 35 ps of skew allowed between partitions, and every output
+# must keep that 36 ps: -28 ps here plus the 8 ps hold uncertainty.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Chain from the stage above, static inputs from the top
+set_input_delay {*}$outside -max 613 [get_ports {in_* rst stage_id* scan_in*}]
+set_input_delay {*}$outside -min 1 [get_ports {in_* rst stage_id* scan_in*}]
+
+# Chain to the stage below
+set_output_delay {*}$outside -max 613 [get_ports {out_* scan_out*}]
+set_output_delay {*}$outside -min -28 [get_ports {out_* scan_out*}]

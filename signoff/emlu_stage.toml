@@ -1,0 +1,46 @@
+# Stage partition, hardened once and placed eight times by the top
+include = "signoff/emlu_stage.limits.toml"
+design = "designs/emlu_stage.json"
+
+[files]
+synth = "build/emlu_stage/1_synth.v"
+def = "build/emlu_stage/3_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/emlu_stage_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/emlu_stage_shift.sdc"]
+
+# Port budgets of the partition's own constraints, derived there
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.001, 0.613]
+output_ns = [-0.028, 0.613]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 2
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.001, 6.97]
+output_ns = [-0.028, 6.97]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 2
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops replace the plain flops after the floorplan and the chains are stitched in the layout, while the RTL ties scan_out low"
