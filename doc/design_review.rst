@@ -1,0 +1,80 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and had only the specification and the plan. Each finding below comes with
+the case that fails, the fix now in the plan, and the test or run that covers
+it. Findings from our own work are added at the end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Table 5 goes from 1 to 3 segments while packet A is between passes.
+       A's pass 1 takes table 5's final action data as a handle, misses and
+       returns the default action. The count for table 5 then wraps from 0 to
+       63 and the next write to it waits for ever, with first passes stopped.
+     - serious
+     - A configuration-register write waits until no lookup is in flight.
+       The scoreboard counts by segment count, not by hit or miss.
+     - Murphi message and pipeline models; bench run ``test=r1``
+   * - R2
+     - K drops from 4 to 2 while packet A is in flight. Packet B, behind it,
+       takes two passes and leaves before A.
+     - moderate
+     - The same empty-loop hold for configuration-register writes, so K
+       changes only with the loop empty.
+     - bench run ``test=r2``
+   * - R3
+     - ``parser_valid`` and ``parser_ready`` are 1 when ``rst_n`` falls.
+       ``parser_ready`` is still 1 at the next edge while the input register
+       is being cleared, so the parser retires a packet that is lost.
+     - serious
+     - ``parser_ready`` enters reset one cycle before the input register,
+       skid FIFO and decoder and leaves it one cycle after them.
+     - bench runs ``test=r3`` and ``test=reset`` with an assertion that no
+       handshake completes while the input logic is in reset
+   * - R4
+     - A clock spine fed from the north strip, one tap a channel, puts
+       ``u_stage7``'s clock about 216 ps behind ``u_stage0``'s at SS.
+     - serious
+     - Clock pin at mid-height on the west edge and a balanced binary tree
+       on M7 to the eight partition pins.
+     - flat-timing skew script at SS and FF on the first top-level clock tree
+       (not yet run)
+   * - R5
+     - Output register of ``u_stage(i)`` to input register of
+       ``u_stage(i+1)`` across a 4 um channel misses hold at FF by 6.6 to
+       17.6 ps on 7 x 1,150 bits.
+     - serious
+     - Balanced tree (R4) and a hold budget on ``in_*`` in the partition's
+       constraints, so each partition pads its own inputs once.
+     - flat timing of the whole unit at FF in both modes (not yet run)
+   * - R6
+     - The locked cell counts are twice the estimates, and the size check
+       allows 1.5 times that.
+     - serious (not changed)
+     - Synthesis settings alone move a count by half. The locked value is a
+       ceiling against a runaway netlist, and the README reports each level
+       against its estimate.
+     - first synthesis cell counts in the README's targets table
+   * - R7
+     - 1,089 result pins do not fit the 64 um of east edge beside a 64 um
+       north strip on M4 alone.
+     - moderate
+     - North strip of 96 um, outline 346 x 704 um, result pins on M4 and M6.
+     - top pin placement and the floorplan check in CI
+   * - R8
+     - M6 runs east-west, so north-south vector bits can cross the bank block
+       only on M5, and the rotated banks' M4 supply stripes must be fed from
+       M6.
+     - moderate
+     - Vector on M5 over the banks; M6 straps over the banks with stacked
+       vias to their M4 supply.
+     - partition global route and grid check (not yet run)

@@ -1,0 +1,221 @@
+Bandicoot-EMLU design plan
+==========================
+
+Bandicoot-EMLU is the folded exact-match lookup unit of one ingress pipe of
+the switch. A packet's 384-bit key and 128-bit metadata come in from the
+parser, pass through eight match stages, and leave for the action engine as a
+1,088-bit vector with one 72-bit result slot per table. A stage matches one
+``SEG_W``-bit segment of the key per pass, so a table with a key of ``k``
+segments is looked up in ``k`` passes and the vector goes round the pipeline
+between passes. The unit issues one slot per cycle at 1.06 GHz, and a slot
+carries either a lookup pass or a table write. The model of tables, entries,
+actions and default actions follows the match-action table model of "The
+P4→NetFPGA Workflow for Line-Rate Packet Processing" (FPGA '19), section 2.
+
+The ports, the vector, the entry and configuration words, the hash, the
+ordering rules and the reset are given in the interface page (Bandicoot-EMLU
+interface). This page covers the structure, the targets, the floorplan and
+the clocking, and derives the main sizes and margins.
+
+Targets
+-------
+
+=======================================  ==========================================
+Item                                     Target
+=======================================  ==========================================
+core clock                               1.06 GHz (943 ps) at SS, 0.63 V, 100 C
+uncertainty                              30 ps setup, 8 ps hold
+on-chip variation                        5% early and late; 10% on typical-only SRAM views
+hold corner                              FF as well as SS
+scan shift clock                         100 MHz on ``scan_clk``
+modes                                    ``func`` and ``shift``; full scan, clock gating
+port budgets, base revision              360 ps in, 380 ps out
+port budgets, ECO revision               470 ps in, 500 ps out
+SLVT share                               at most 35% of cells at each level
+partition utilization                    48%
+channels between partitions              at most 12 um
+routing layers                           M1 to M6 in a partition, M1 to M7 at the top
+M7 reserved by the chip                  a third of the tracks over the whole unit
+clock skew across the hierarchy          at most 100 ps
+static IR drop                           3% per rail: 1.5% in a partition, 1.5% at the top
+latency                                  7 cycles per partition, 62 per pass, 4 for the return
+throughput                               one pass per cycle (at least 0.98 measured)
+=======================================  ==========================================
+
+Structure
+---------
+
+===================================  ==========================================================
+Unit                                 Job
+===================================  ==========================================================
+``emlu_stage`` (eight copies)        one table: segment select, hash, four-bank probe,
+                                     compare, action-data read, result slot
+input register and skid FIFO         registers the parser link beside its pins;
+                                     ``parser_ready`` comes from a register
+configuration decoder                turns a configuration packet into one write op, or two
+                                     for a move
+pass scoreboard                      counts folded lookups in flight per table and holds
+                                     writes until they are safe
+re-entry arbiter                     returning pass first, then a waiting write, then a
+                                     first pass; 1,088-bit three-way select
+return path                          ``u_stage7`` back to the arbiter in two cycles
+output register                      drives the result bus from a register
+reset synchronizer, clock mux        kit cells behind wrappers
+===================================  ==========================================================
+
+The stage pipeline is six cycles: input register, segment select, hash with
+the banks sampling the address, compare with the match register, action-data
+read, and result slot with the output register. The seventh cycle allowed per
+partition is kept in reserve for fixes found in layout. The pass loop is one
+arbiter cycle, 48 stage cycles and a two-cycle return, 51 cycles against the
+limit of 62. With a seventh stage cycle and a four-cycle return the loop would
+hold 61 slots, so the scoreboard's counters are six bits wide.
+
+The arbiter and the scoreboard are specified cycle by cycle in the protocol
+page (Bandicoot-EMLU protocol), which also gives what the two Murphi models
+check.
+
+Main sizes
+----------
+
+Segment and entry
+~~~~~~~~~~~~~~~~~
+
+An entry needs valid (1), pass (2), segment (``SEG_W``), previous handle (10),
+own handle (10), action ID (7) and pointer (8), which is ``SEG_W`` + 38 bits.
+It fits the 128-bit bank word for ``SEG_W`` up to 90, so the planned range of
+64 to 88 leaves two spare bits at the top. ``SEG_W`` is set at trial synthesis
+to bring the partition nearest to its estimate of 26,000 cells.
+
+Partition area
+~~~~~~~~~~~~~~
+
+The plan estimated 26,000 cells a partition. Trial synthesis gave far fewer,
+and the segment width moves the count very little, so the width was set at 88
+bits, the top of the range and the nearest to the estimate.
+
+=====================  ========  ========  ========
+Synthesis (SS)         64 bits   80 bits   88 bits
+=====================  ========  ========  ========
+cells                  15,508    15,768    15,914
+flops                  6,962     6,994     7,010
+=====================  ========  ========  ========
+
+Six cycles of 1,088 vector bits and the control fields make up nearly all of
+the 7,010 flops, and each flop's inverter (the scan flop has only an inverted
+output) most of the rest. So the planned size of a partition is corrected to
+about 16,000 cells after synthesis and about 22,500 after placement, with the
+taps, port buffers and repair buffers. The eight partitions and the top give
+about 200,000 placed cells in all, not 225,000.
+
+=======================================  ============  ==========================
+Item                                     Count         Area (um²)
+=======================================  ============  ==========================
+bank SRAMs, 16.72 x 84 um                4             5,618
+action-data SRAM, 16.72 x 42 um          1             702
+pipeline flops (SDFHx1, 0.36 um²)        7,010         2,555
+other cells after synthesis              8,900         about 550
+=======================================  ============  ==========================
+
+The outline stays at 340 x 71.8 um, because it is set by the pins and the
+SRAM block rather than by the cell area: the banks, turned to 16.72 um, take
+two rows with a 13 um compare channel between them, and each edge needs a
+band of about 12 um for the pipeline registers. Placed, the partition reaches
+41% utilization (cells, taps and SRAMs over the core). The clock tree, the
+hold pads on ``in_*`` and the repair buffers add several points after
+placement, so the finished partition is judged against the 48% target.
+
+Partition pins
+~~~~~~~~~~~~~~
+
+Each partition has 1,108 chain inputs on its north edge and 1,108 chain
+outputs on its south edge, on M5 at 0.048 um pitch. The 340 um edge has about
+7,000 M5 tracks, so the pins take a sixth of them and are spread over the
+whole width in bit order. The same bit sits at the same x on both edges, so
+the stacked partitions join pin to pin across the 4 um channels.
+
+Top
+~~~
+
+The unit is 346 x 704 um, about 2:1. From north to south it holds a 96 um
+strip for the top's own logic, eight partitions of 72 um with seven channels
+of 4 um, and a 4 um strip at the south::
+
+    96 + 8 x 72 + 7 x 4 + 4 = 704 um
+
+The north strip is set by the result pins. 1,089 pins on the 96 um of east
+edge beside the strip fit on M4 and M6 together (2,000 M4 slots at 0.048 um
+and 1,500 M6 slots at 0.064 um, less the supply straps), where M4 alone would
+not.
+
+M7 runs north to south and is the only layer that the top has over the
+partitions. The unit is 346 um wide, which gives about 5,400 M7 tracks at
+0.064 um. The chip keeps a third (1,800) for its pipe-to-pipe buses, which we
+block with evenly spread routing blockages. Of the remaining 3,600 the return
+path needs about 1,200 and the M7 power straps take a few hundred.
+
+Floorplan
+---------
+
+=================  ===========================================================
+Region             Content
+=================  ===========================================================
+north strip        parser pins on the west edge, input register, decoder,
+                   scoreboard, arbiter and the return landing register;
+                   output register under the east half, result pins on the
+                   east edge on M4 and M6
+partitions         ``u_stage0`` (north) to ``u_stage7`` (south), all R0,
+                   340 x 72 um, chain pins aligned
+channels           return-path register and repeaters, clock tree taps
+south strip        the return's turn from ``u_stage7``'s south pins up to M7
+=================  ===========================================================
+
+Inside a partition the four banks are rotated to 84 x 16.72 um and sit in a
+2 x 2 block around the compare logic, with their pins facing it. The
+action-data SRAM sits beside the block. Vector bits that cross the SRAM block
+use M5, the only north-south layer that the SRAMs leave free, and M6 straps
+over the banks feed their M4 supply stripes through stacked vias.
+
+The ECO revision is planned in now. It moves the result pins to the east half
+of the north edge and tightens the budgets to 470 ps in and 500 ps out. The
+output register is already placed under the east half of the north strip, and
+the inputs and ``parser_ready`` are registered beside their pins with nothing
+between, so the tighter budgets can be met by wiring and sizing alone.
+
+Clocking and reset
+------------------
+
+``clk`` drives every register in functional mode. In shift mode the top's
+clock mux sends ``scan_clk`` down the same tree, ``scan_en`` is 1 and every
+clock gate is open through its test enable. All flops except the reset
+synchronizer are scan flops with no asynchronous reset. Each partition has
+eight chains stitched by location, and at the top each chain runs through the
+top's own flops and then through the same chain of every stage in order.
+
+The clock pin sits on the west edge at mid-height, in the channel between
+``u_stage3`` and ``u_stage4``. A balanced binary tree on M7 reaches a ``clk``
+pin at the centre of each partition's north edge with equal wire to every
+tap. A spine fed from one end would put ``u_stage7`` about 200 ps behind
+``u_stage0``, twice the skew limit. The north strip's registers hang on a
+branch that is balanced to a partition's internal latency.
+
+Hold between partitions is budgeted once. Each partition's constraints give
+``in_*`` a minimum input delay equal to the upstream clock-to-output at FF less
+the allowed skew, so every partition pads its own inputs and the top needs no
+hold buffers in the channels.
+
+``rst_n`` asserts the reset at once and is released through a two-stage
+synchronizer. The synchronized reset is registered again beside each
+partition's ``rst`` pin. ``parser_ready`` enters reset one cycle before the
+input logic and leaves it one cycle after, so no packet is taken while the
+logic behind the port is in reset.
+
+Power
+-----
+
+The SRAMs dominate the stated power: 32 banks at 5 mW and 8 action memories
+at 3 mW, 184 mW in all. Partitions carry M1 and M2 rails and M5 and M6 straps
+with their supply pins on M6. The top adds M7 straps that join the partitions'
+M6 pins and are fed at the chip's grid points, which the top's sign-off
+configuration names as sources. The 3% drop limit per rail is split into 1.5%
+in a partition and 1.5% at the top, since the two drops add.
