@@ -239,6 +239,7 @@ module emlu_top (
   wire [7:0]             chain7_index;
   wire [`EMLU_VEC_W-1:0] chain7_vector;
   wire [7:0]             chain7_scan;
+  wire [7:0]             chain8_scan;
 
   wire                   chain8_valid;
   wire                   chain8_write;
@@ -482,8 +483,12 @@ module emlu_top (
     .out_vector (chain8_vector),
     .scan_en    (scan_en),
     .scan_in    (chain7_scan),
-    .scan_out   (scan_out)
+    .scan_out   (chain8_scan)
   );
+
+  // The last flop of each chain holds vector data with no reset, so the scan
+  // outputs are held low outside test to keep them known in functional mode.
+  assign scan_out = chain8_scan & {8{scan_mode}};
 
   // Return path
   emlu_top_return u_return (
