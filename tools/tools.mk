@@ -71,3 +71,18 @@ define run_equiv
 @grep -o 'Verdict: [A-Z-]*[^:]*' $(5)/check.log
 @touch $(5)/pass
 endef
+
+# Simulation
+# $(call run_sim,TOP,LIST,LOG,SECONDS,INCLUDES,LIBRARIES) compiles and runs a
+# bench in four states with the cells' delays and timing checks off, on one
+# thread. LIST holds source files and plusargs, INCLUDES the include folders,
+# and LIBRARIES the cell models, whose modules are taken only where used. The
+# exit status goes to LOG.status instead of stopping make, so that the check
+# reading LOG gives the verdict. A run past SECONDS is stopped (status 124).
+define run_sim
+@mkdir -p $(dir $(3))
+@rm -f $(3) $(3).status
+@echo "simulation: $(1) -> $(3)"
+@{ timeout $(4) $(SIM) sim -f $(2) $(addprefix -I ,$(5)) $(addprefix -v ,$(6)) --top $(1) \
+    -nospecify --threads 1 --build-threads 1 > $(3) 2>&1 && echo 0 || echo $$?; } > $(3).status
+endef
