@@ -1,0 +1,211 @@
+Project checks
+==============
+
+The sign-off command judges most of the unit, from the testbench to DRC and
+LVS. Five short scripts of our own cover what it does not measure: unknown
+values after reset, the fixed latencies, scan shift, the layout targets of the
+specification and flat timing across the hierarchy. Each one ends with a line
+
+::
+
+    CHECK <name> PASS|FAIL <figure> <limit>
+
+where a check with several targets joins its figures and limits with ``/``.
+It exits non-zero when a target is missed and also when it cannot run, for
+example on a missing netlist, tool or report line, a simulation that ends
+with an error, or a time-out (600 s for each simulation). ``make checks``
+runs the first four. Flat timing needs routed databases of both levels and is
+run alone.
+
+=====================  ====================  =======================================  ======================
+Target                 Script                Checks                                   Limit
+=====================  ====================  =======================================  ======================
+``check-reset-x``      ``reset_xcheck``      control outputs known after reset        0 unknown cycles
+``check-latency``      ``latency``           partition, pass and return latency       7, 62 and 4 cycles
+``check-scan``         ``scan_shift``        every chain shifts its pattern through   0 wrong bits
+``check-targets``      ``design_targets``    SLVT share, channels, M7 tracks          35%, 12 um, two thirds
+``check-flat-timing``  ``flat_timing``       flat setup, hold and skew, SS and FF     0 ps, 0 ps, 100 ps
+=====================  ====================  =======================================  ======================
+
+The simulations run in four states in the simulator, with the kit's cell
+models and the memory models of ``tb/models``. The kit ships models of its
+RVT cells only, so ``mk/checks.mk`` makes the LVT and SLVT models from them
+by renaming, in ``build/checks/kit``. The layout checks run in the layout
+tool. The benches live in ``tests/cases``, and every check writes its output
+to ``build/checks``.
+
+Unknown values after reset
+--------------------------
+
+``tests/cases/reset_xcheck_tb.sv`` starts ``emlu_top`` from an unknown state
+with unknown memories, runs three cycles, then holds ``rst_n`` low for four
+cycles and releases it. From the first falling clock edge after ``rst_n``
+falls, it samples ``parser_ready``, ``result_valid`` and ``scan_out`` once a cycle (in
+functional mode) and counts the cycles in which any bit is X or Z. Before the
+lookups it writes every bank word that they read, as a zero word where no
+entry lies, and the action data and configuration of two tables. Table 0 has
+two segments, so every lookup goes round the loop once.
+
+The traffic is six lookups, one alone and the rest back to back, with an
+action-data write and a configuration write among them, then a second reset
+with two lookups in flight, and two more lookups after the configuration is
+written again. The check also fails when a result carries unknown bits, or
+when the number of results differs from the number of lookups taken (the two
+dropped by the reset aside).
+
+By default the unit runs as RTL. ``CHECK_STAGE_NETLIST=FILE`` puts a
+partition netlist in all eight places, and ``CHECK_TOP_NETLIST=FILE`` adds a
+netlist of the top.
+
+Fixed latencies
+---------------
+
+``tests/cases/latency_tb.sv`` gives table 0 four segments, so that each
+packet comes round the loop three times, and sends six lookups, the first
+alone and five back to back. Each slot is named by its packet and pass, and
+the cycle in which it first shows is kept at every point measured:
+
+- the ``in_*`` and ``out_*`` ports of each partition, for its latency, which
+  is the largest over ``u_stage0`` to ``u_stage7``;
+- the arbiter's slot output, for a pass, which runs from one slot of a packet
+  to its next;
+- the ``out_*`` ports of ``u_stage7`` and the arbiter's return input
+  (``landing_*``), for the return.
+
+Every span must be measured at least once and must not vary. The bench reaches
+into the top by instance and port names, so it runs on the top's RTL. The
+partition may be a netlist (``CHECK_STAGE_NETLIST``).
+
+Scan shift
+----------
+
+``scripts/scan_shift trace`` reads the netlists and follows every chain from
+``scan_in[c]`` through buffers, inverters and scan flops (their ``SI`` pins)
+to ``scan_out[c]``, descending into a partition where the chain enters its
+``scan_in`` pin. It gives the chain's length and whether it comes out
+inverted. The kit's ``SDFHx*`` flops have only a ``QN`` output, so each flop
+inverts, and a chain of 877 flops comes out inverted. A chain that forks,
+ends, loops or leaves at another output fails here.
+
+The bench then shifts a pseudo-random pattern into every chain, with
+``scan_en`` at 1 and a 10 ns shift clock: ``scan_clk`` with ``scan_mode`` at 1
+on the top, the ``clk`` pin on the partition. The pattern is twice the
+longest chain plus 16 bits long, so every flop carries both values. From the
+edge at which the first bit can arrive, every bit at ``scan_out`` is compared
+with the bit that went in one chain length earlier, inverted where the trace
+says so. A stuck, skipped or extra flop shows as wrong bits.
+
+``SCAN_STAGE_NETLIST`` (default ``build/emlu_stage/3_place.v``) is checked
+alone. Given ``SCAN_TOP_NETLIST`` as well, the top's chains are shifted
+through the top's own flops and then chain ``c`` of ``u_stage0`` to
+``u_stage7``.
+
+Design targets
+--------------
+
+``scripts/design_targets`` reads a placed or routed DEF with the LEF views.
+
+SLVT share
+    Cells whose master ends in ``_SL``, over all standard cells. Taps, end
+    caps, fillers and decaps (LEF classes ``CORE WELLTAP``, ``ENDCAP`` and
+    ``CORE SPACER``) are not counted, and neither are SRAMs nor partitions.
+    At most 35% at each level.
+
+Utilization
+    Partition only, reported and not judged, since the floorplan check holds
+    it: cells, taps and SRAMs over the core area, against the planned 48%.
+
+Channels
+    Top only. The gap between two partitions that face each other with no
+    partition between them, at most 12 um.
+
+M7 tracks
+    Top only. A track is reserved when an M7 routing blockage covers it over
+    the whole height of the die. The reserve must hold a third of the tracks
+    and the signal wires of the top (every net that is not a supply) may use
+    two thirds, both rounded down to whole tracks, and no reserved track. On
+    a placed DEF there are no wires yet, and the figure is ``-``.
+
+The partition's DEF is ``TARGETS_STAGE_DEF`` (default
+``build/emlu_stage/3_place.def``). The top is checked when ``TARGETS_TOP_DEF``
+is given, with the partition's abstract from ``TARGETS_TOP_LEF``.
+
+Flat timing
+-----------
+
+``scripts/flat_timing`` reads the final netlists of the top and the
+partition, links ``emlu_top``, reads the top's SPEF and the partition's into
+each of ``u_stage0`` to ``u_stage7``, and times each mode with its SDC at SS
+and FF with propagated clocks. The SRAMs keep their typical view at both
+corners, and one SPEF of each level serves both corners, since ASAP7 has one
+set of RC rules. For each mode and corner it reports:
+
+- the worst setup and hold slack of the whole unit;
+- the worst hold slack through the inputs of each partition (``in_*`` and
+  ``scan_in``) and through the outputs of ``u_stage7``;
+- the clock skew between registers joined by paths, at setup and at hold,
+  which must stay within 100 ps, and, for reference, the spread of the clock
+  arrival over all registers.
+
+Without parasitics the figures are printed but the check fails. The inputs
+are ``FLAT_TOP_NETLIST``, ``FLAT_STAGE_NETLIST``, ``FLAT_TOP_SPEF`` and
+``FLAT_STAGE_SPEF``, by default ``5_route.v`` and ``5_route.spef`` of each
+level's build folder. The two modes run in sessions of their own
+(``flat-timing-func``, ``flat-timing-shift``). Use ``make -k`` to see both
+when the first fails.
+
+Results
+-------
+
+These are the figures of the runs so far. The top's netlist and DEF were a
+placed snapshot of ``build/emlu_top``, and the partition was placed.
+
+============================================  ======================  ============  =======
+Run                                           Figure                  Limit         Verdict
+============================================  ======================  ============  =======
+reset, RTL                                    0 unknown cycles        0             PASS
+reset, partition netlist in the top RTL       76 unknown cycles       0             FAIL
+reset, top and partition netlists             76 unknown cycles       0             FAIL
+latency, RTL                                  6, 51, 2 cycles         7, 62, 4      PASS
+latency, placed partition netlist             6, 51, 2 cycles         7, 62, 4      PASS
+scan shift, placed partition (877 flops)      0 wrong bits            0             PASS
+scan shift, placed top (7,919 flops a chain)  0 wrong bits            0             PASS
+targets, placed partition                     SLVT 0.5%               35%           PASS
+targets, placed top                           SLVT 0.0%, 4.05 um      35%, 12 um    PASS
+flat timing, routed                           not run yet             --            --
+============================================  ======================  ============  =======
+
+The reset check fails on every netlist. ``scan_out`` is unknown for 76 cycles
+from the assertion of ``rst_n``, because each chain ends at an
+``out_vector`` flop of ``u_stage7``. That is a data register with no reset,
+which loads only when the first slot passes. The RTL ties ``scan_out`` low,
+so the RTL run cannot see this. Either the top gates ``scan_out`` with
+``scan_mode`` or every chain ends at a flop that is reset.
+
+The partition's utilization is 41.4% against the planned 48%. The top's
+reserve is 1,802 of its 5,407 M7 tracks, a third rounded down, which leaves
+3,605 tracks free, one more than two thirds rounded down. The M7 use was
+measured only on copies of the placed top DEF with a few wires written in.
+Flat timing ran only on placed netlists without a clock tree or parasitics,
+where it fails as expected, and it read the SPEF path only from a small
+hand-made file.
+
+Seen to fail
+------------
+
+Each check was run on a bad input made for it.
+
+======================  ======================================================  =========================
+Check                   Bad input                                               Result
+======================  ======================================================  =========================
+``check-reset-x``       output register without its reset, holding its value    166 unknown cycles
+``check-latency``       partition with two more output registers                8 and 67 cycles
+``check-scan``          partition netlist with one flop's ``SE`` tied low       447 wrong bits, chain 3
+``check-targets``       partition with every cell as SLVT                       96.1%
+``check-targets``       top with ``u_stage7`` moved 10 um south                 14.05 um channel
+``check-targets``       top with one M7 wire on a reserved track                1 track on the reserve
+``check-flat-timing``   placed netlists without parasitics                      fails, as designed
+======================  ======================================================  =========================
+
+A missing netlist or DEF, a missing simulator and a missing file of the flat
+run each ended their check with ``FAIL`` and a non-zero exit.

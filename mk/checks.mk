@@ -1,0 +1,120 @@
+# Project checks that the sign-off command does not make
+
+.PHONY: checks check-reset-x check-latency check-scan check-targets check-flat-timing targets-stage \
+    targets-top flat-timing-func flat-timing-shift
+
+CHECK_DIR := $(BUILD)/checks
+UNIT_RTL := $(sort $(wildcard rtl/*.v))
+TOP_OWN_RTL := $(filter-out rtl/emlu_stage% rtl/emlu_sram_%,$(UNIT_RTL))
+MEMORY_MODELS := $(sort $(wildcard tb/models/*.v))
+CHECK_PACKETS := tests/cases/emlu_packets_pkg.sv
+
+checks: check-reset-x check-latency check-scan check-targets
+
+# Kit cell models
+# The kit ships models of its RVT cells only. LVT and SLVT cells have the same
+# logic, so their models are the RVT ones renamed. The taps, fillers and
+# decaps come as empty modules.
+KIT_VERILOG := $(PLATFORM_DIR)/verilog/stdcell
+KIT_VERILOG_FILES := $(sort $(wildcard $(KIT_VERILOG)/asap7sc7p5t_*.v)) $(KIT_VERILOG)/empty.v
+KIT_MODELS := $(CHECK_DIR)/kit/cells.v
+
+$(KIT_MODELS): $(KIT_VERILOG_FILES)
+	@mkdir -p $(@D)
+	@{ echo "// Kit cell models for RVT, LVT and SLVT, made by mk/checks.mk"; \
+	    for vt in R L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $^; done; } > $@
+
+# Netlists in place of RTL
+# CHECK_STAGE_NETLIST replaces the partition's RTL in all eight places, in
+# the reset and latency runs. CHECK_TOP_NETLIST replaces the top's as well,
+# in the reset run.
+CHECK_STAGE_NETLIST ?=
+CHECK_TOP_NETLIST ?=
+
+ifneq ($(CHECK_TOP_NETLIST),)
+RESET_X_DESIGN := $(CHECK_TOP_NETLIST) $(CHECK_STAGE_NETLIST)
+else ifneq ($(CHECK_STAGE_NETLIST),)
+RESET_X_DESIGN := $(TOP_OWN_RTL) $(CHECK_STAGE_NETLIST)
+else
+RESET_X_DESIGN := $(UNIT_RTL)
+endif
+LATENCY_DESIGN := $(if $(CHECK_STAGE_NETLIST),$(TOP_OWN_RTL) $(CHECK_STAGE_NETLIST),$(UNIT_RTL))
+
+# Unknown values after reset
+RESET_X_DIR := $(CHECK_DIR)/reset_x
+
+check-reset-x: $(KIT_MODELS)
+	@mkdir -p $(RESET_X_DIR)
+	@printf '%s\n' $(MEMORY_MODELS) $(RESET_X_DESIGN) $(CHECK_PACKETS) tests/cases/reset_xcheck_tb.sv \
+	    > $(RESET_X_DIR)/sources.f
+	$(call run_sim,reset_xcheck_tb,$(RESET_X_DIR)/sources.f,$(RESET_X_DIR)/sim.log,600,$(RTL_INC),$(KIT_MODELS))
+	@scripts/reset_xcheck $(RESET_X_DIR)/sim.log
+
+# Fixed latencies
+LATENCY_DIR := $(CHECK_DIR)/latency
+
+check-latency: $(KIT_MODELS)
+	@mkdir -p $(LATENCY_DIR)
+	@printf '%s\n' $(MEMORY_MODELS) $(LATENCY_DESIGN) $(CHECK_PACKETS) tests/cases/latency_tb.sv \
+	    > $(LATENCY_DIR)/sources.f
+	$(call run_sim,latency_tb,$(LATENCY_DIR)/sources.f,$(LATENCY_DIR)/sim.log,600,$(RTL_INC),$(KIT_MODELS))
+	@scripts/latency $(LATENCY_DIR)/sim.log
+
+# Scan shift
+# The chains of SCAN_STAGE_NETLIST are shifted through alone, or, once
+# SCAN_TOP_NETLIST is given, the top's chains through both netlists. The
+# lengths and inversions come from the netlists.
+SCAN_STAGE_NETLIST ?= $(STAGE_DIR)/3_place.v
+SCAN_TOP_NETLIST ?=
+SCAN_DIR := $(CHECK_DIR)/scan
+SCAN_BENCH := $(if $(SCAN_TOP_NETLIST),scan_shift_top_tb,scan_shift_stage_tb)
+
+check-scan: $(KIT_MODELS)
+	@mkdir -p $(SCAN_DIR)
+	@scripts/scan_shift trace $(SCAN_DIR)/chains.f $(SCAN_TOP_NETLIST) $(SCAN_STAGE_NETLIST)
+	@{ printf '%s\n' $(MEMORY_MODELS) $(SCAN_TOP_NETLIST) $(SCAN_STAGE_NETLIST) \
+	    tests/cases/scan_shift_checker.sv tests/cases/$(SCAN_BENCH).sv; cat $(SCAN_DIR)/chains.f; } \
+	    > $(SCAN_DIR)/sources.f
+	$(call run_sim,$(SCAN_BENCH),$(SCAN_DIR)/sources.f,$(SCAN_DIR)/sim.log,600,,$(KIT_MODELS))
+	@scripts/scan_shift judge $(SCAN_DIR)/sim.log
+
+# Design targets of the layouts
+# The partition is read with the kit's views, the top with the partition's
+# abstract as well. TARGETS_TOP_DEF is left out until the top is laid out.
+TARGETS_STAGE_DEF ?= $(STAGE_DIR)/3_place.def
+TARGETS_TOP_DEF ?=
+TARGETS_TOP_LEF ?= $(STAGE_DIR)/emlu_stage.lef
+TARGETS_DIR := $(CHECK_DIR)/targets
+
+check-targets: targets-stage $(if $(TARGETS_TOP_DEF),targets-top)
+
+targets-stage:
+	$(call run_pnr,scripts/design_targets,$(TARGETS_DIR)/emlu_stage.log,\
+	    TARGETS_LEVEL=emlu_stage TARGETS_DEF=$(TARGETS_STAGE_DEF))
+	@grep -E '^(targets|CHECK)' $(TARGETS_DIR)/emlu_stage.log
+
+targets-top: export LEF_FILES := $(LEF_FILES) $(TARGETS_TOP_LEF)
+targets-top:
+	$(call run_pnr,scripts/design_targets,$(TARGETS_DIR)/emlu_top.log,\
+	    TARGETS_LEVEL=emlu_top TARGETS_DEF=$(TARGETS_TOP_DEF))
+	@grep -E '^(targets|CHECK)' $(TARGETS_DIR)/emlu_top.log
+
+# Flat timing
+# The final netlists and parasitics of both levels, the partition's read
+# into each of its eight places. One session for each mode.
+FLAT_TOP_NETLIST ?= $(BUILD)/emlu_top/5_route.v
+FLAT_STAGE_NETLIST ?= $(STAGE_DIR)/5_route.v
+FLAT_TOP_SPEF ?= $(BUILD)/emlu_top/5_route.spef
+FLAT_STAGE_SPEF ?= $(STAGE_DIR)/5_route.spef
+FLAT_DIR := $(CHECK_DIR)/flat
+FLAT_RUNS := flat-timing-func flat-timing-shift
+
+check-flat-timing: $(FLAT_RUNS)
+
+$(FLAT_RUNS): export FLAT_TOP_NETLIST := $(FLAT_TOP_NETLIST)
+$(FLAT_RUNS): export FLAT_STAGE_NETLIST := $(FLAT_STAGE_NETLIST)
+$(FLAT_RUNS): export FLAT_TOP_SPEF := $(FLAT_TOP_SPEF)
+$(FLAT_RUNS): export FLAT_STAGE_SPEF := $(FLAT_STAGE_SPEF)
+$(FLAT_RUNS): flat-timing-%:
+	$(call run_pnr,scripts/flat_timing,$(FLAT_DIR)/$*.log,FLAT_MODE=$* FLAT_SDC=constraints/emlu_top_$*.sdc)
+	@grep -E '^(flat|CHECK)' $(FLAT_DIR)/$*.log
