@@ -316,7 +316,7 @@ proc flow_check_layout {} {
     set faults {}
 
     # Constraints
-    if {![check_setup -verbose]} { lappend faults "check_setup found unconstrained or unclocked logic" }
+    if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks]} { lappend faults "check_setup found unconstrained or unclocked logic" }
 
     # Macros
     set die [$block getDieArea]

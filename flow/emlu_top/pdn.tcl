@@ -1,0 +1,31 @@
+# Supply grid of emlu_top, sourced by the floorplan after the M7 reservation is drawn
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and straps
+# M1 and M2 rails run along the rows of the strips and channels. One VDD and VSS pair of M7
+# straps sits on each period boundary of the reservation, in the middle of a free band, so
+# that the straps cover the partitions and the strips alike and never touch the chip's third.
+set strap_width 0.544
+set strap_spacing 0.512
+set strap_pairs 16
+define_pdn_grid -name top -voltage_domains CORE -pins M7
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M7 -width $strap_width -spacing $strap_spacing -starts_with POWER \
+    -pitch $reserve_period -offset [expr {$reserve_period - ($strap_width + $strap_spacing) / 2}] \
+    -number_of_straps $strap_pairs
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7}
+
+# Partitions
+# The straps cross every partition's M6 supply pins. V6 cuts stand 78 nm apart because the
+# generator's default spacing of 34 nm breaks the kit's rule of 45 nm.
+define_pdn_grid -name stages -macro -cells emlu_stage -voltage_domains CORE
+add_pdn_connect -grid stages -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+pdngen
