@@ -44,6 +44,26 @@ module emlu_top (
     .rst   (reset_sync)
   );
 
+  // Port copies of the synchronizer
+  // parser_ready and result_valid are gated by the reset so that both fall
+  // as soon as rst_n is asserted. Each port gate has its own synchronizer
+  // beside it, so no wire crosses the north strip between the synchronizer
+  // and the pin.
+  wire reset_parser_port;
+  wire reset_result_port;
+
+  emlu_reset_sync u_reset_sync_parser (
+    .clk   (core_clk),
+    .rst_n (rst_n),
+    .rst   (reset_parser_port)
+  );
+
+  emlu_reset_sync u_reset_sync_result (
+    .clk   (core_clk),
+    .rst_n (rst_n),
+    .rst   (reset_result_port)
+  );
+
   // The front (pin register, FIFO and decoder) enters and leaves reset one
   // cycle after the rest of the top. The parser_ready register is held low
   // from one cycle before the front until one cycle after it, so no packet
@@ -92,7 +112,7 @@ module emlu_top (
     .clk          (core_clk),
     .reset        (reset_front_q),
     .reset_ready  (ready_reset),
-    .reset_sync   (reset_sync),
+    .reset_sync   (reset_parser_port),
     .scan_en      (scan_en),
     .parser_valid (parser_valid),
     .parser_ready (parser_ready),
@@ -514,7 +534,7 @@ module emlu_top (
   emlu_top_output u_output (
     .clk             (core_clk),
     .reset           (reset_core_q),
-    .reset_sync      (reset_sync),
+    .reset_sync      (reset_result_port),
     .scan_en         (scan_en),
     .finished_valid  (landing_finished),
     .finished_vector (landing_vector),

@@ -6,6 +6,8 @@
 // zero, a register write only once no lookup is in flight. The shadow segment
 // counts and enables, and K - 1 from them, change at the register write's own
 // grant edge, so a first pass granted at the next edge already sees them.
+// K - 1 is worked out ahead from the waiting op alone, so the late grant
+// only selects between the held and the loaded value.
 
 module emlu_top_scoreboard (
   input  wire       clk,
@@ -34,6 +36,8 @@ module emlu_top_scoreboard (
   wire [TABLES-1:0] pending_zero;
   wire [TABLES-1:0] enable_next;
   wire [2*TABLES-1:0] segments_next;
+  wire [TABLES-1:0] enable_loaded;
+  wire [2*TABLES-1:0] segments_loaded;
 
   // Per-table shadow and count
   genvar table_number;
@@ -48,8 +52,10 @@ module emlu_top_scoreboard (
       wire count_up = grant_first & folded;
       wire count_down = grant_return & folded & (shadow_segments_q == return_pass);
 
-      assign enable_next[table_number] = (shadow_load & selected) ? op_word[2] : shadow_enable_q;
-      assign segments_next[2*table_number +: 2] = (shadow_load & selected) ? op_word[1:0] : shadow_segments_q;
+      assign enable_loaded[table_number] = (register_write & selected) ? op_word[2] : shadow_enable_q;
+      assign segments_loaded[2*table_number +: 2] = (register_write & selected) ? op_word[1:0] : shadow_segments_q;
+      assign enable_next[table_number] = shadow_load ? enable_loaded[table_number] : shadow_enable_q;
+      assign segments_next[2*table_number +: 2] = shadow_load ? segments_loaded[2*table_number +: 2] : shadow_segments_q;
 
       always @(posedge clk) begin
         if (reset) begin
@@ -84,23 +90,23 @@ module emlu_top_scoreboard (
       in_flight_q <= in_flight_q + {5'd0, grant_first} - {5'd0, finished_landing};
   end
 
-  // K - 1 from the new shadow values
+  // K - 1 if the waiting op is a granted register write
   reg [1:0] passes_q;
-  reg [1:0] passes_next;
+  reg [1:0] passes_loaded;
   integer   entry;
 
   always @(*) begin
-    passes_next = 2'd0;
+    passes_loaded = 2'd0;
     for (entry = 0; entry < TABLES; entry = entry + 1)
-      if (enable_next[entry] && (segments_next[2*entry +: 2] > passes_next))
-        passes_next = segments_next[2*entry +: 2];
+      if (enable_loaded[entry] && (segments_loaded[2*entry +: 2] > passes_loaded))
+        passes_loaded = segments_loaded[2*entry +: 2];
   end
 
   always @(posedge clk) begin
     if (reset)
       passes_q <= 2'd0;
-    else
-      passes_q <= passes_next;
+    else if (shadow_load)
+      passes_q <= passes_loaded;
   end
 
   // Hold rule
