@@ -66,6 +66,7 @@
   "spec": "doc/interface.rst",
   "model": "tb/emlu_model.sv",
   "macros": [
+    "emlu_stage",
     "fakeram_256x128",
     "fakeram_256x64"
   ],
@@ -73,8 +74,7 @@
   "flow": {
     "config": "flow/emlu_top/setup.tcl",
     "sdc": [
-      "constraints/emlu_top_func.sdc",
-      "constraints/emlu_top_shift.sdc"
+      "constraints/emlu_top_func.sdc"
     ]
   },
   "goal": {

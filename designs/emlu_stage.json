@@ -69,8 +69,7 @@
   "flow": {
     "config": "flow/emlu_stage/setup.tcl",
     "sdc": [
-      "constraints/emlu_stage_func.sdc",
-      "constraints/emlu_stage_shift.sdc"
+      "constraints/emlu_stage_func.sdc"
     ]
   },
   "goal": {
