@@ -52,8 +52,9 @@ $(STAMPS)/$(1).md5: $(2) FORCE
 endef
 
 FORCE:
-.PHONY: FORCE all ci ci-flow model clean-stage synth-stage floorplan-stage place-stage views-stage \
-    equiv-stage check-floorplan-stage early-stage bench-stage
+.PHONY: FORCE all ci ci-flow model clean-stage synth-stage floorplan-stage place-stage cts-stage \
+    route-stage gds-stage picture-stage views-stage signoff-stage equiv-stage check-floorplan-stage \
+    early-stage bench-stage
 
 all: place-stage views-stage
 
@@ -79,8 +80,8 @@ $(eval $(call content_stamp,emlu_stage.place,$(STAGE_DIR)/2_floorplan.odb $(STAG
     flow/emlu_stage/place.tcl,$(PNR_VERSION) $(PLACE_DENSITY)))
 $(eval $(call content_stamp,emlu_stage.equiv,$(STAGE_RTL) $(RTL_INC)/emlu_defs.vh $(STAGE_DIR)/3_place.v \
     $(STAGE_DIR)/1_synth.v $(EQUIV_JOB),$(EQUIV_VERSION)))
-$(eval $(call content_stamp,emlu_stage.views,$(STAGE_DIR)/3_place.odb $(STAGE_SDC) $(STAGE_FLOW) \
-    flow/emlu_stage/views.tcl,$(PNR_VERSION)))
+$(eval $(call content_stamp,emlu_stage.views,$(STAGE_DIR)/5_route.odb $(STAGE_DIR)/5_route.spef $(STAGE_SDC) \
+    $(STAGE_FLOW) flow/emlu_stage/views.tcl,$(PNR_VERSION)))
 
 $(STAGE_DIR)/1_synth.v: $(STAMPS)/emlu_stage.synth.md5
 	$(call run_synth,emlu_stage,$(STAGE_RTL),$(STAGE_SDC),$@,)
@@ -91,7 +92,8 @@ $(STAGE_DIR)/2_floorplan.odb $(STAGE_DIR)/2_floorplan.def &: $(STAMPS)/emlu_stag
 $(STAGE_DIR)/3_place.odb $(STAGE_DIR)/3_place.def $(STAGE_DIR)/3_place.v &: $(STAMPS)/emlu_stage.place.md5
 	$(call run_pnr,flow/emlu_stage/place.tcl,$(STAGE_DIR)/logs/3_place.log)
 
-STAGE_VIEWS := $(STAGE_DIR)/emlu_stage.lef $(foreach corner,SS TT FF,$(STAGE_DIR)/emlu_stage_$(corner).lib)
+STAGE_VIEWS := $(STAGE_DIR)/emlu_stage.lef $(STAGE_DIR)/emlu_stage.v $(STAGE_DIR)/emlu_stage.sdc \
+    $(foreach corner,SS TT FF,$(STAGE_DIR)/emlu_stage_$(corner).lib $(STAGE_DIR)/emlu_stage_$(corner).spef)
 
 # Each corner's timing model is written in a session of its own, so that no
 # other corner's clock-to-output leaks into it.
@@ -100,9 +102,61 @@ $(STAGE_VIEWS) &: $(STAMPS)/emlu_stage.views.md5
 	$(call run_pnr,flow/emlu_stage/views.tcl,$(STAGE_DIR)/logs/views_TT.log,FLOW_CORNERS=TT)
 	$(call run_pnr,flow/emlu_stage/views.tcl,$(STAGE_DIR)/logs/views_FF.log,FLOW_CORNERS=FF)
 
+# Clock tree and routing
+# Repair after the tree and after global routing sees the slow corner for
+# setup and the fast one for hold in one session.
+STAGE_REPAIR_CORNERS := SS FF
+
+$(eval $(call content_stamp,emlu_stage.cts,$(STAGE_DIR)/3_place.odb $(STAGE_SDC) $(STAGE_FLOW) \
+    flow/emlu_stage/clock.tcl,$(PNR_VERSION) $(STAGE_REPAIR_CORNERS)))
+$(eval $(call content_stamp,emlu_stage.route,$(STAGE_DIR)/4_cts.odb $(STAGE_SDC) $(STAGE_FLOW) \
+    flow/emlu_stage/route.tcl,$(PNR_VERSION) $(STAGE_REPAIR_CORNERS)))
+
+$(STAGE_DIR)/4_cts.odb $(STAGE_DIR)/4_cts.def &: $(STAMPS)/emlu_stage.cts.md5
+	$(call run_pnr,flow/emlu_stage/clock.tcl,$(STAGE_DIR)/logs/4_cts.log,FLOW_CORNERS='$(STAGE_REPAIR_CORNERS)')
+
+$(STAGE_DIR)/5_route.odb $(STAGE_DIR)/5_route.def $(STAGE_DIR)/5_route.v &: $(STAMPS)/emlu_stage.route.md5
+	$(call run_pnr,flow/emlu_stage/route.tcl,$(STAGE_DIR)/logs/5_route.log,FLOW_CORNERS='$(STAGE_REPAIR_CORNERS)')
+
+# Parasitics
+# The layout tool refuses to extract a layout that still has shorts, so
+# OpenROAD extracts the routed DEF and times it at both corners.
+OPENROAD := openroad
+$(eval $(call content_stamp,emlu_stage.parasitics,$(STAGE_DIR)/5_route.def $(STAGE_SDC) $(STAGE_FLOW) \
+    flow/emlu_stage/parasitics.tcl,$(shell $(OPENROAD) -version) $(STAGE_REPAIR_CORNERS)))
+
+$(STAGE_DIR)/5_route.spef: $(STAMPS)/emlu_stage.parasitics.md5
+	@mkdir -p $(STAGE_DIR)/logs
+	@echo "extraction: $(STAGE_DIR)/5_route.def -> $@"
+	@FLOW_CORNERS='$(STAGE_REPAIR_CORNERS)' $(OPENROAD) -exit flow/emlu_stage/parasitics.tcl \
+	    > $(STAGE_DIR)/logs/5_parasitics.log 2>&1 || { tail -30 $(STAGE_DIR)/logs/5_parasitics.log; exit 1; }
+
+# GDS
+# The kit's cells are merged in as instances. The SRAMs have no layout in the
+# kit and stay empty cells, which sign-off takes as black boxes.
+STAGE_GDS := $(STAGE_DIR)/emlu_stage.gds
+KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(eval $(call content_stamp,emlu_stage.gds,$(STAGE_DIR)/5_route.def scripts/merge_gds.py,$(LEF_FILES) $(KIT_GDS)))
+
+$(STAGE_GDS): $(STAMPS)/emlu_stage.gds.md5
+	@echo "gds: $(STAGE_DIR)/5_route.def -> $@"
+	@python3 scripts/merge_gds.py --def $(STAGE_DIR)/5_route.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(LEF_FILES) --gds $(KIT_GDS) --black-box fakeram_256x128 fakeram_256x64 --out $@
+
+# Picture of the routed partition
+$(STAGE_DIR)/final.png: $(STAGE_DIR)/5_route.def scripts/routed_picture.tcl
+	@PICTURE_LEFS='$(LEF_FILES)' PICTURE_DEF=$< PICTURE_RESOLUTION=0.25 PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -exit scripts/routed_picture.tcl > $(STAGE_DIR)/logs/final_png.log 2>&1 \
+	    || { tail -5 $(STAGE_DIR)/logs/final_png.log; exit 1; }
+	@test -s $@
+
 synth-stage: $(STAGE_DIR)/1_synth.v
 floorplan-stage: $(STAGE_DIR)/2_floorplan.odb
 place-stage: $(STAGE_DIR)/3_place.odb
+cts-stage: $(STAGE_DIR)/4_cts.odb
+route-stage: $(STAGE_DIR)/5_route.odb
+gds-stage: $(STAGE_GDS)
+picture-stage: $(STAGE_DIR)/final.png
 views-stage: $(STAGE_VIEWS)
 equiv-stage: $(STAGE_DIR)/equiv/pass
 
@@ -123,12 +177,18 @@ early-stage: $(STAGE_DIR)/3_place.def
 bench-stage:
 	signoff run signoff/emlu_stage.toml --only lock,design,bench --out $(BUILD)/signoff_bench_stage
 
+# The whole run takes over 20 minutes and up to 36 GB.
+signoff-stage: $(STAGE_GDS) $(STAGE_DIR)/5_route.def
+	signoff run signoff/emlu_stage.toml -j 8 --out $(BUILD)/signoff_stage
+
 # CI
 # The partition through placement with its layout checks, the proof of the
 # placed netlist against the RTL, and the floorplan and scan targets
 ci-flow: place-stage equiv-stage check-floorplan-stage
 
-ci: ci-flow early-stage bench-stage
+# The CI entry runs its steps side by side, each with its own log
+ci:
+	scripts/ci
 
 model:
 	$(MAKE) -C model
@@ -139,3 +199,6 @@ clean-stage:
 # Top level
 # Its rules add the top's targets to all and ci, and call the same tool rules.
 -include flow/emlu_top/rules.mk
+
+-include mk/checks.mk
+-include mk/ci.mk

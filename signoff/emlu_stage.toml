@@ -4,7 +4,8 @@ design = "designs/emlu_stage.json"
 
 [files]
 synth = "build/emlu_stage/1_synth.v"
-def = "build/emlu_stage/3_place.def"
+def = "build/emlu_stage/5_route.def"
+gds = "build/emlu_stage/emlu_stage.gds"
 
 [[mode]]
 name = "func"

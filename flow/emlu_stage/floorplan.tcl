@@ -59,8 +59,38 @@ place_macro -macro_name [lindex $banks 2] -location [list $west $south_row] -ori
 place_macro -macro_name [lindex $banks 3] -location [list $east $south_row] -orientation R270 -exact
 place_macro -macro_name $action -location [list [expr {$east + $bank_width + $gap}] $south_row] \
     -orientation R270 -exact
+
+# SRAM pins on tracks
+# The SRAM pins are 24 nm squares on M4, and the placer cannot snap a turned
+# macro to the tracks. Off the tracks the router finds no access point to any
+# of them, so each SRAM is moved up and to the right by under one pitch until
+# its pins sit on an M4 track in y and an M5 track in x.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set m5_x [[$block findTrackGrid [$tech findLayer M5]] getGridX]
+set m4_y [[$block findTrackGrid [$tech findLayer M4]] getGridY]
+set m5_pitch [expr {[lindex $m5_x 1] - [lindex $m5_x 0]}]
+set m4_pitch [expr {[lindex $m4_y 1] - [lindex $m4_y 0]}]
+proc track_offset {position origin pitch} {
+    expr {($origin - $position) % $pitch}
+}
 foreach name [concat $banks $action] {
-    [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+    set inst [$block findInst $name]
+    set pin [[$inst findITerm clk] getBBox]
+    set dx [track_offset [$pin xCenter] [lindex $m5_x 0] $m5_pitch]
+    set dy [track_offset [$pin yCenter] [lindex $m4_y 0] $m4_pitch]
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL"} continue
+        set box [$iterm getBBox]
+        if {[track_offset [$box xCenter] [lindex $m5_x 0] $m5_pitch] || [track_offset [$box yCenter] [lindex $m4_y 0] $m4_pitch]} {
+            error "$name/[[$iterm getMTerm] getName] is off the tracks"
+        }
+    }
+    $inst setPlacementStatus FIRM
+    puts [format "SRAM %s moved by %.3f %.3f um onto the tracks" $name [ord::dbu_to_microns $dx] [ord::dbu_to_microns $dy]]
 }
 
 # Pins

@@ -1,13 +1,22 @@
-# Abstract and timing views of the placed emlu_stage for the top, one corner a session
+# Abstract, timing and netlist views of the routed emlu_stage for the top, one corner a session
 
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $build_dir/3_place.odb
+read_db $build_dir/5_route.odb
+set ::clock_tree_built 1
+set corner [string tolower $corners]
+
+# Parasitics
+# ASAP7 has one set of extraction rules, so each corner's SPEF is a copy of
+# the routed one under the corner's name.
+set spef $build_dir/emlu_stage_[string toupper $corner].spef
+file copy -force $build_dir/5_route.spef $spef
+read_spef $spef
 
 # Constraints without the input drivers
 # A driving cell on the ports would be counted into every arc of the model,
-# and the top times the real driver anyway.
-set corner [string tolower $corners]
+# and the top times the real driver anyway. The port budgets measure the
+# clock tree, so the SPEF is read first.
 set source [open [flow_env FLOW_SDC]]
 set text [read $source]
 close $source
@@ -20,8 +29,9 @@ foreach line [split $text \n] {
 close $sink
 flow_read_sdc $views_sdc
 
-estimate_parasitics -placement
 write_timing_model -library_name emlu_stage_$corner -cell_name emlu_stage $build_dir/emlu_stage_[string toupper $corner].lib
 if {$corner eq "ss"} {
     write_abstract_lef $build_dir/emlu_stage.lef
+    write_verilog $build_dir/emlu_stage.v
+    write_sdc $build_dir/emlu_stage.sdc
 }

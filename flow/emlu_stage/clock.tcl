@@ -1,0 +1,122 @@
+# Clock tree of emlu_stage: tree, SRAM clocks, repair at SS and FF, legalization
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $build_dir/3_place.odb
+flow_read_sdc [flow_env FLOW_SDC]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+# SRAM clocks off the tree
+# The tree builder would give the five SRAMs a macro tree of their own and
+# clock them well ahead of the registers, which costs hold buffers on every
+# SRAM input. Their clock pins leave the net for the build and join the
+# register tree after it.
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} { error "[$inst getName] has no clock net" }
+    lappend sram_pins $pin
+    $pin disconnect
+}
+
+# Tree
+# The hierarchy allows 100 ps of skew across all partitions and the top, so
+# the partition keeps its own to 30 ps.
+estimate_parasitics -placement
+clock_tree_synthesis -max_skew 30
+
+# SRAM clocks on the tree
+# Each SRAM gets a buffer of its own beside its clock pin, driven from the
+# net above the nearest leaf of the ungated register tree, so that it is
+# clocked with the registers. A clock pin weighs as much as 50 register pins,
+# and a shared leaf put over 100 ps of wire on it. The walk from the clock
+# port stops at the clock gates.
+set leaves {}
+set front [list [[$block findBTerm clk] getNet]]
+while {[llength $front]} {
+    set next {}
+    foreach net $front {
+        set flops 0
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            if {[flow_is_flop $inst]} {
+                incr flops
+            } elseif {[flow_is_repeater $inst]} {
+                lappend next [[lindex [flow_signal_pins $inst OUTPUT] 0] getNet]
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$flops && $driver ne "NULL" && [flow_is_repeater [$driver getInst]]} {
+            lappend leaves [$driver getInst]
+        }
+    }
+    set front $next
+}
+if {![llength $leaves]} { error "no leaf of the ungated clock tree drives a register" }
+foreach pin $sram_pins {
+    lassign [$pin getAvgXY] found x y
+    set best ""
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $leaf] }
+    }
+    set leaf [lindex $best 1]
+    set sram [$pin getInst]
+    set name [string map {. _} [$sram getName]]
+    set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_sram_$name]
+    [lindex [flow_signal_pins $buffer INPUT] 0] connect [[lindex [flow_signal_pins $leaf INPUT] 0] getNet]
+    set net [odb::dbNet_create $block clknet_sram_$name]
+    $net setSigType CLOCK
+    [lindex [flow_signal_pins $buffer OUTPUT] 0] connect $net
+    $pin connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "SRAM clock: %s by %s, fed beside %s" [$sram getName] [$buffer getName] [$leaf getName]]
+}
+detailed_placement
+
+# Constraints behind the tree
+# The port budgets count from the mean arrival at the registers, which the
+# helper measures once the tree is built, so the SDC is read again.
+set ::clock_tree_built 1
+flow_read_sdc [flow_env FLOW_SDC]
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+# Setup repair
+repair_timing -setup -setup_margin 20
+
+# Hold repair
+# scan_en is released from its case analysis here, so that the shift paths
+# into SI get their hold buffers too. Hold is repaired at both corners at
+# once, and the SRAM inputs need about 50 ps of it.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 15 -max_buffer_percent 40
+set_case_analysis 0 [get_ports scan_en]
+
+# Legalization
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement
+
+# Checks and reports
+estimate_parasitics -placement
+flow_check_layout
+report_design_area
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build_dir/4_cts.timing.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $build_dir/4_cts.hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/4_cts.electrical.rpt
+
+save_step 4_cts
