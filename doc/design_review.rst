@@ -78,3 +78,57 @@ it. Findings from our own work are added at the end.
      - Vector on M5 over the banks; M6 straps over the banks with stacked
        vias to their M4 supply.
      - partition global route and grid check (not yet run)
+
+Findings from our own work
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - The kit's SRAM abstracts put their pins on M4 along one long edge and
+       block M4 over the whole macro. Turned by 90 degrees, as the plan's
+       72 um partition needs, a via onto any pin needs M4 over the
+       obstruction: about 2,550 router markers at the SRAM pins.
+     - serious
+     - Open. Either a memory view with a pin-access band for turned use, or
+       partitions about 90 um tall with the banks unturned, which moves the
+       outline away from 2:1 and the utilization away from 48%.
+     - partition routing, drc and lvs in the sign-off run
+   * - F2
+     - ``in_valid`` enables the first clock gate straight from its port. The
+       gate's enable is checked at its own clock pin, about 210 ps before the
+       registers behind it, so the partition's even split of the boundary
+       budget leaves the check 67 ps short.
+     - moderate
+     - The boundary budget for ``in_valid`` and ``out_valid`` is split
+       unevenly in the partition's constraints, since ``out_valid`` comes
+       straight from a register and needs far less than half.
+     - partition sign-off ``slack``; flat timing of the unit
+   * - F3
+     - The trial partition is 15,900 cells after synthesis against the
+       planned 26,000, and the segment width moves it by 1.3% at most.
+     - minor
+     - Segment width set to 88 bits, the nearest, and the planned size
+       corrected in the plan. Nothing is padded.
+     - trial synthesis record
+   * - F4
+     - The last flop of each scan chain is a vector flop with no reset, so
+       ``scan_out`` is unknown for 76 cycles after reset in functional mode.
+     - minor
+     - ``scan_out`` is gated by ``scan_mode`` at the top.
+     - four-state reset check (``make check-reset-x``)
+   * - F5
+     - Hold repair of the partition adds about 11,000 buffers against the
+       plan's 1,150, mostly between the gated branches of the vector copy,
+       whose clocks spread by about 108 ps inside the partition.
+     - moderate
+     - Open. The partition's gated branches are to be balanced, which also
+       bounds the skew across the hierarchy.
+     - partition clock report; flat-timing skew script
