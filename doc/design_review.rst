@@ -132,3 +132,13 @@ Findings from our own work
      - Open. The partition's gated branches are to be balanced, which also
        bounds the skew across the hierarchy.
      - partition clock report; flat-timing skew script
+   * - F6
+     - The plan ran each top-level chain through the top's own flops first
+       and then into ``u_stage0``. The partition's ``scan_in`` pins then
+       differ from the RTL, which ties them to the ports, and the equivalence
+       and RTL checks fail on eight macro inputs.
+     - moderate
+     - The top's flops now come after ``u_stage7`` in each chain, ahead of the
+       ``scan_out`` gate, so the partitions' scan pins keep the RTL's
+       connections.
+     - sign-off ``equiv`` and ``rtl`` at the top; scan shift check

@@ -72,6 +72,6 @@ Test
 
 In shift mode (``scan_mode`` = 1, ``scan_en`` = 1) ``scan_clk`` at 100 MHz
 clocks every flop except the two reset synchronizer flops. There are eight
-chains from ``scan_in[c]`` to ``scan_out[c]``. Each chain runs through the
-top's own flops and then through chain ``c`` of ``u_stage0`` to ``u_stage7``
-in order. Every clock gate is open in shift mode through its test enable.
+chains from ``scan_in[c]`` to ``scan_out[c]``. Each chain runs through chain
+``c`` of ``u_stage0`` to ``u_stage7`` in order and then through the top's own
+flops. Every clock gate is open in shift mode through its test enable.

@@ -189,8 +189,10 @@ Clocking and reset
 clock mux sends ``scan_clk`` down the same tree, ``scan_en`` is 1 and every
 clock gate is open through its test enable. All flops except the reset
 synchronizer are scan flops with no asynchronous reset. Each partition has
-eight chains stitched by location, and at the top each chain runs through the
-top's own flops and then through the same chain of every stage in order.
+eight chains stitched by location. At the top each chain runs through the
+same chain of every stage in order and then through the top's own flops, so
+the partitions' scan pins keep the connections that the RTL gives them and
+the equivalence proof compares them as they are.
 
 The clock pin sits on the west edge at mid-height, in the channel between
 ``u_stage3`` and ``u_stage4``. A balanced binary tree on M7 reaches a ``clk``

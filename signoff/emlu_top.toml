@@ -4,7 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/emlu_top/1_synth.v"
-def = "build/emlu_top/3_place.def"
+def = "build/emlu_top/5_route.def"
+gds = "build/emlu_top/emlu_top.gds"
 
 [[mode]]
 name = "func"
@@ -27,6 +28,8 @@ load_ff = 10
 name = "emlu_stage"
 lef = "build/emlu_stage/emlu_stage.lef"
 lib = { slow = "build/emlu_stage/emlu_stage_SS.lib", typical = "build/emlu_stage/emlu_stage_TT.lib", fast = "build/emlu_stage/emlu_stage_FF.lib" }
+gds = "build/emlu_stage/emlu_stage.gds"
+report = "build/signoff_stage/report.json"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -20,7 +20,8 @@ add_pdn_stripe -grid top -layer M7 -width $strap_width -spacing $strap_spacing -
     -pitch $reserve_period -offset [expr {$reserve_period - ($strap_width + $strap_spacing) / 2}] \
     -number_of_straps $strap_pairs
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# The stacks from the rails keep their V6 cuts 78 nm apart, as at the partitions below.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.078 0.078}
 
 # Partitions
 # The straps cross every partition's M6 supply pins. V6 cuts stand 78 nm apart because the

@@ -36,12 +36,13 @@ foreach inst [$block getInsts] {
 save_step 3_1_global
 
 # Scan chains
-# Each chain runs from its scan_in pin through a slice of the top's own flops and then on into
-# the same chain of u_stage0, whose scan_in pin the netlist ties straight to the port. The flops
-# are cut into eight slices from west to east, and each slice is walked from north to south in
-# strips of ten rows, east and west by turns. The flops south of the north strip, in the channels
-# and the south strip, are taken in the middle of the north strip's walk, so that the chain ends
-# beside u_stage0 and its two long hops run from flop to flop with a whole period each.
+# Each chain runs from its scan_in pin through the same chain of u_stage0 to u_stage7, as the
+# netlist already ties them, and then through a slice of the top's own flops to the scan_out
+# gate. The partitions' scan pins then keep the connections of the RTL, so the equivalence
+# proof compares them as they are. The flops are cut into eight slices from west to east, and
+# each slice is walked from north to south in strips of ten rows, east and west by turns. The
+# flops south of the north strip, in the channels and the south strip, come first, since the
+# chain arrives from u_stage7 at the south edge.
 set flops {}
 foreach inst [$block getInsts] {
     if {[flow_is_flop $inst] && [$inst findITerm SI] ne "NULL"} {
@@ -54,6 +55,7 @@ set per_chain [expr {int(ceil([llength $flops] / double($chains)))}]
 set strip [ord::microns_to_dbu 2.7]
 set top [[$block getDieArea] yMax]
 set first_stage [$block findInst [lindex [lsort -dictionary [flow_instances_of emlu_stage]] 0]]
+set last_stage [$block findInst [lindex [lsort -dictionary [flow_instances_of emlu_stage]] end]]
 set north_strip [[$first_stage getBBox] yMax]
 
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -68,19 +70,27 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
         if {[lindex $entry 3] >= $north_strip} { lappend north [lindex $entry 2] } else { lappend south [lindex $entry 2] }
     }
-    set half [expr {[llength $north] / 2}]
-    set ordered [concat [lrange $north 0 [expr {$half - 1}]] $south [lrange $north $half end]]
+    set ordered [concat $south $north]
 
-    set stage_pin [$first_stage findITerm "scan_in\[$chain\]"]
-    set net [$stage_pin getNet]
+    # The chain end takes over the loads of u_stage7's scan output
+    set stage_pin [$last_stage findITerm "scan_out\[$chain\]"]
+    set end_net [$stage_pin getNet]
+    if {[llength [$end_net getBTerms]]} { error "scan_out\[$chain\] of [$last_stage getName] drives a port directly" }
+    set end_loads [lmap iterm [$end_net getITerms] { expr {$iterm eq $stage_pin ? [continue] : $iterm} }]
+    set net [odb::dbNet_create $block scan_chain_${chain}_top]
     $stage_pin disconnect
+    $stage_pin connect $net
     foreach inst $ordered {
         set si [$inst findITerm SI]
         $si disconnect
         $si connect $net
         set net [[lindex [flow_signal_pins $inst OUTPUT] 0] getNet]
     }
-    $stage_pin connect $net
+    foreach iterm $end_loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    odb::dbNet_destroy $end_net
     puts "Scan chain $chain: [llength $ordered] flops, [llength $south] of them south of the north strip"
 }
 

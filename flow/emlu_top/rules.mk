@@ -1,6 +1,8 @@
-# Top level: synthesis with the partition as a black box, floorplan and placement
+# Top level: synthesis with the partition as a black box, floorplan, placement, clock tree,
+# routing and GDS
 
-.PHONY: synth-top floorplan-top place-top early-top clean-top
+.PHONY: synth-top floorplan-top place-top cts-top route-top gds-top picture-top early-top signoff-top \
+    clean-top
 
 TOP_DIR := $(BUILD)/emlu_top
 TOP_THREADS ?= 4
@@ -41,13 +43,64 @@ $(TOP_DIR)/2_floorplan.odb $(TOP_DIR)/2_floorplan.def &: $(STAMPS)/emlu_top.floo
 $(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.def $(TOP_DIR)/3_place.v &: $(STAMPS)/emlu_top.place.md5
 	$(call run_pnr,flow/emlu_top/place.tcl,$(TOP_DIR)/logs/3_place.log)
 
+# Clock tree and routing
+# Both steps repair setup at the slow corner and hold at the fast one in one session, each
+# corner with the partition's own view.
+TOP_REPAIR_CORNERS := SS FF
+TOP_CORNER_VIEWS := $(STAGE_DIR)/emlu_stage_SS.lib $(STAGE_DIR)/emlu_stage_FF.lib
+
+$(TOP_DIR)/%: export MACRO_LIBERTY_SS := $(STAGE_DIR)/emlu_stage_SS.lib
+$(TOP_DIR)/%: export MACRO_LIBERTY_FF := $(STAGE_DIR)/emlu_stage_FF.lib
+
+$(eval $(call content_stamp,emlu_top.cts,$(TOP_DIR)/3_place.odb $(TOP_SDC) $(TOP_FLOW) $(TOP_CORNER_VIEWS) \
+    flow/emlu_top/clock.tcl,$(PNR_VERSION) $(TOP_REPAIR_CORNERS) $(LIBERTY_FF)))
+$(eval $(call content_stamp,emlu_top.route,$(TOP_DIR)/4_cts.odb $(TOP_SDC) $(TOP_FLOW) $(TOP_CORNER_VIEWS) \
+    flow/emlu_top/route.tcl,$(PNR_VERSION) $(TOP_REPAIR_CORNERS) $(LIBERTY_FF)))
+
+$(TOP_DIR)/4_cts.odb $(TOP_DIR)/4_cts.def &: $(STAMPS)/emlu_top.cts.md5
+	$(call run_pnr,flow/emlu_top/clock.tcl,$(TOP_DIR)/logs/4_cts.log,FLOW_CORNERS='$(TOP_REPAIR_CORNERS)')
+	$(call run_pnr,flow/emlu_top/clock_report.tcl,$(TOP_DIR)/logs/4_cts_clock_SS.log,FLOW_CORNERS=SS FLOW_STEP=4_cts)
+	$(call run_pnr,flow/emlu_top/clock_report.tcl,$(TOP_DIR)/logs/4_cts_clock_FF.log,FLOW_CORNERS=FF FLOW_STEP=4_cts)
+
+$(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.def $(TOP_DIR)/5_route.v &: $(STAMPS)/emlu_top.route.md5
+	$(call run_pnr,flow/emlu_top/route.tcl,$(TOP_DIR)/logs/5_route.log,FLOW_CORNERS='$(TOP_REPAIR_CORNERS)')
+
+# GDS
+# The top's cells come from the kit's libraries and each partition from its own routed GDS.
+TOP_GDS := $(TOP_DIR)/emlu_top.gds
+TOP_CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(eval $(call content_stamp,emlu_top.gds,$(TOP_DIR)/5_route.def $(STAGE_DIR)/emlu_stage.gds \
+    scripts/merge_top_gds.py,$(TOP_LEF_FILES) $(TOP_CELL_GDS)))
+
+$(TOP_GDS): $(STAMPS)/emlu_top.gds.md5
+	@echo "gds: $(TOP_DIR)/5_route.def -> $@"
+	@python3 scripts/merge_top_gds.py --def $(TOP_DIR)/5_route.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(TOP_LEF_FILES) --gds $(TOP_CELL_GDS) --block $(STAGE_DIR)/emlu_stage.gds --out $@ \
+	    > $(TOP_DIR)/logs/gds.log 2>&1 || { tail -20 $(TOP_DIR)/logs/gds.log; exit 1; }
+
+# Picture of the routed top
+$(TOP_DIR)/final.png: $(TOP_DIR)/5_route.def scripts/layout_picture.tcl
+	@PICTURE_LEFS='$(TOP_LEF_FILES)' PICTURE_DEF=$< PICTURE_RESOLUTION=0.5 PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -exit scripts/layout_picture.tcl > $(TOP_DIR)/logs/final_png.log 2>&1 \
+	    || { tail -5 $(TOP_DIR)/logs/final_png.log; exit 1; }
+	@test -s $@
+
 synth-top: $(TOP_DIR)/1_synth.v
 floorplan-top: $(TOP_DIR)/2_floorplan.odb
 place-top: $(TOP_DIR)/3_place.odb
+cts-top: $(TOP_DIR)/4_cts.odb
+route-top: $(TOP_DIR)/5_route.odb
+gds-top: $(TOP_GDS)
+picture-top: $(TOP_DIR)/final.png
 
 # The sign-off command's early run: constraints and taps on the placed DEF
 early-top: $(TOP_DIR)/3_place.def
 	signoff run signoff/emlu_top.toml --early $(TOP_DIR)/3_place.def --out $(BUILD)/signoff_early_top
+
+# The whole run, which may go beside the partition's own whole run but beside no other. Its
+# deck alone takes about seven hours on four cores.
+signoff-top: $(TOP_GDS) $(TOP_DIR)/5_route.def
+	signoff run signoff/emlu_top.toml -j 4 --out $(BUILD)/signoff_top
 
 clean-top:
 	rm -rf $(TOP_DIR) $(STAMPS)/emlu_top.*

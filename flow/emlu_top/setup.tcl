@@ -9,8 +9,21 @@ set_thread_count [flow_env FLOW_THREADS 4]
 # Physical views: the kit's, then the partition's abstract
 foreach lef [flow_env LEF_FILES] { read_lef $lef }
 
-# Timing views at the slow corner, the partition's among them
-foreach lib [concat [flow_env LIBERTY_SS] [flow_env MACRO_LIBERTY]] { read_liberty $lib }
+# Timing views, the partition's among them
+# One session times the slow corner unless FLOW_CORNERS names several, each
+# with the partition's view of that corner.
+set corners [flow_env FLOW_CORNERS SS]
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [concat [flow_env LIBERTY_$corner] [flow_env MACRO_LIBERTY_$corner]] {
+            read_liberty -corner $corner $lib
+        }
+    }
+} else {
+    set partition_views [flow_env MACRO_LIBERTY_$corners [flow_env MACRO_LIBERTY]]
+    foreach lib [concat [flow_env LIBERTY_$corners] $partition_views] { read_liberty $lib }
+}
 
 # Wire parasitics
 # Signals are estimated on M4 and M5, the middle of the top's layers.

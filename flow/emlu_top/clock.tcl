@@ -1,0 +1,268 @@
+# Clock tree of emlu_top: trunk to the partitions, register tree, repair at SS and FF, legalization
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $build_dir/3_place.odb
+flow_read_sdc [flow_env FLOW_SDC]
+set_dont_use $unused_cells
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+proc microns {value} { expr {double($value) / $::dbu} }
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_wire_rc -clock -layers {M6 M7}
+
+# Regions
+# The regions have done their work in placement. The tree builder keeps its buffers out of them,
+# which clocked the south strip's registers from the channel above u_stage7, over 180 ps late,
+# so they are dropped here.
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+
+# Register tree
+# The partition pins leave the clock net while the builder works, so that the tree holds the
+# top's own registers and clock gates alone. The trunk below then takes the partitions.
+set mux [$block findInst u_clock_mux.u_select]
+set stages [lsort -dictionary [flow_instances_of emlu_stage]]
+foreach name $stages {
+    set pin [[$block findInst $name] findITerm clk]
+    if {[$pin getNet] eq "NULL"} { error "$name has no clock net" }
+    $pin disconnect
+}
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
+    -buf_list {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R} \
+    -sink_clustering_size 24 -sink_clustering_max_diameter 40
+set core_net [[lindex [flow_signal_pins $mux OUTPUT] 0] getNet]
+set register_root [lindex [flow_far_pins $mux OUTPUT] 0]
+if {[llength [flow_far_pins $mux OUTPUT]] != 1} { error "the clock mux drives [llength [flow_far_pins $mux OUTPUT]] cells after the tree" }
+
+# Places
+# A cell of the tree sits in row 7 of the channel right above a partition, where the rows
+# stand at the same height over every partition's north edge. Channel 0 is the first rows of
+# the north strip.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+proc channel_y {index} {
+    set stage [$::block findInst [lindex $::stages $index]]
+    expr {[[$stage getBBox] yMax] + 7 * $::row_height}
+}
+# A cell goes to the first free sites east of x in the row at y, clear of the taps and of the
+# tree's own cells, so that legalization never has to move two fixed cells apart.
+proc place_cell {inst x y} {
+    set row ""
+    foreach candidate [$::block getRows] {
+        if {[[$candidate getBBox] yMin] == $y} { set row $candidate }
+    }
+    if {$row eq ""} { error "no row at [microns $y] um for [$inst getName]" }
+    set width [[$inst getMaster] getWidth]
+    set x [expr {$x - $x % $::site_width}]
+    set taken {}
+    foreach other [$::block getInsts] {
+        if {$other eq $inst || [$other getPlacementStatus] ni {FIRM FIXED LOCKED}} continue
+        set box [$other getBBox]
+        if {[$box yMin] <= $y && [$box yMax] > $y} { lappend taken [list [$box xMin] [$box xMax]] }
+    }
+    foreach span [lsort -integer -index 0 $taken] {
+        lassign $span low high
+        if {$low < $x + $width && $x < $high} { set x [expr {$high + ($::site_width - $high % $::site_width) % $::site_width}] }
+    }
+    if {$x + $width > [[$row getBBox] xMax]} { error "no room in the row at [microns $y] um for [$inst getName]" }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+}
+proc new_buffer {name master x y input} {
+    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+    [lindex [flow_signal_pins $inst INPUT] 0] connect $input
+    set net [odb::dbNet_create $::block clknet_[string range $name 4 end]]
+    $net setSigType CLOCK
+    [lindex [flow_signal_pins $inst OUTPUT] 0] connect $net
+    place_cell $inst $x $y
+    return $net
+}
+
+# Trunk
+# The pins sit at the centre of each partition's north edge, one slot of 75.87 um apart. The
+# trunk climbs on M7 in one column half a slot east of the pins, and every level halves its
+# span: the root in the channel of the clock pin reaches channels 2 and 6 over 151.7 um, these
+# reach channels 1, 3, 5 and 7 over 75.9 um, and each of those feeds one tap straight above it
+# and one a slot to the west along its own channel. Each tap then runs half a slot back to its
+# pin, so every pin sees the same wire from the root. The column keeps out of the M7 band that
+# the chip holds, and the taps stay within 3 um of each other in wire.
+set pin_x [[[[$block findInst [lindex $stages 0]] findITerm clk] getBBox] xCenter]
+set slot [expr {[[[$block findInst [lindex $stages 0]] getBBox] yMin] - [[[$block findInst [lindex $stages 1]] getBBox] yMin]}]
+set column [expr {$pin_x + $slot / 2}]
+set m7 [[ord::get_db_tech] findLayer M7]
+set clearance [expr {round($dbu)}]
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] ne $m7 || [$box yMax] - [$box yMin] < $slot} continue
+    set low [expr {[$box xMin] - $clearance}]
+    set high [expr {[$box xMax] + $clearance}]
+    if {$column > $low && $column < $high} {
+        set column [expr {$column - $low < $high - $column ? $low : $high}]
+    }
+}
+puts [format "Clock: pins at x %.3f um, trunk column at x %.3f um, slot %.3f um" \
+    [microns $pin_x] [microns $column] [microns $slot]]
+
+set trunk_cell BUFx8_ASAP7_75t_R
+set tap_cell BUFx4f_ASAP7_75t_R
+set mux_y [lindex [$mux getLocation] 1]
+set beside [expr {round(2.0 * $dbu)}]
+set trunk_net [new_buffer clk_trunk_head BUFx12f_ASAP7_75t_R [[$mux getBBox] xMax] $mux_y $core_net]
+set root_net [new_buffer clk_trunk_root $trunk_cell [expr {$column + $beside}] [channel_y 4] $trunk_net]
+set half_nets {}
+foreach index {2 6} {
+    lappend half_nets [new_buffer clk_trunk_$index $trunk_cell [expr {$column + $beside}] [channel_y $index] $root_net]
+}
+set pair 0
+foreach index {1 3 5 7} {
+    set pair_net [new_buffer clk_trunk_$index $trunk_cell $column [channel_y $index] [lindex $half_nets [expr {$pair / 2}]]]
+    set north [expr {$index - 1}]
+    set tap_net [new_buffer clk_tap_$north $tap_cell $column [channel_y $north] $pair_net]
+    [[$block findInst [lindex $stages $north]] findITerm clk] connect $tap_net
+    set tap_net [new_buffer clk_tap_$index $tap_cell [expr {$column - $slot}] [channel_y $index] $pair_net]
+    [[$block findInst [lindex $stages $index]] findITerm clk] connect $tap_net
+    incr pair
+}
+
+# Trunk wiring
+# Trunk nets keep double width and spacing over the partitions, beside the return path's wires.
+create_ndr -name clock_trunk -spacing *2 -width *2
+foreach net [$block getNets] {
+    if {[string match clknet_trunk_* [$net getName]]} { assign_ndr -ndr clock_trunk -net [$net getName] }
+}
+
+# Partition latency
+# A partition's view gives the earliest and latest clock path from its clk pin to its own
+# registers. Their midpoint at the slow corner, added to the mean arrival at the eight pins,
+# is where the top's registers are to be clocked.
+proc clock_tree_path {lib kind} {
+    set source [open $lib]
+    set text [read $source]
+    close $source
+    set start [string first {pin("clk")} $text]
+    set at [string first "timing_type : $kind" $text $start]
+    if {$start < 0 || $at < 0} { error "$lib has no $kind at clk" }
+    regexp -start $at {cell_rise\([^)]*\) \{\s*values\("([0-9.]+),} $text -> value
+    return $value
+}
+set slow_view [flow_env MACRO_LIBERTY_SS [flow_env MACRO_LIBERTY]]
+set internal [expr {([clock_tree_path $slow_view min_clock_tree_path] + [clock_tree_path $slow_view max_clock_tree_path]) / 2}]
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+    expr {$sum / [llength $pins]}
+}
+set stage_pins [get_pins [lmap name $stages { string cat $name /clk }]]
+set flop_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {![get_property [$pin instance] is_macro]} { lappend flop_pins $pin }
+}
+
+# Balance
+# A buffer goes in at a time, ahead of the register tree's root while the registers are early,
+# or ahead of the trunk while they are late, until the registers' mean arrival is within half a
+# buffer of the target.
+proc delay_before {pin name} {
+    set net [$pin getNet]
+    $pin disconnect
+    set delay [odb::dbInst_create $::block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+    [$delay findITerm A] connect $net
+    set delayed [odb::dbNet_create $::block clknet_[string range $name 4 end]]
+    $delayed setSigType CLOCK
+    [$delay findITerm Y] connect $delayed
+    $pin connect $delayed
+    lassign [[$pin getInst] getLocation] x y
+    place_cell $delay [expr {$x - $::beside}] $y
+}
+set trunk_input [[$block findInst clk_trunk_head] findITerm A]
+set added 0
+set step 0.0
+while 1 {
+    estimate_parasitics -placement
+    set gap [expr {[mean_arrival $flop_pins] - [mean_arrival $stage_pins] - $internal}]
+    if {$added == 1} { set step [expr {abs($gap - $last_gap)}] }
+    if {$added > 0 && abs($gap) <= $step / 2} break
+    if {$added >= 40} { error [format "registers still %.1f ps off the partitions after %d buffers" $gap $added] }
+    if {$added > 1 && $gap * $last_gap < 0} break
+    if {$gap < 0} {
+        delay_before $register_root clk_registers_delay_$added
+    } else {
+        delay_before $trunk_input clk_trunk_delay_$added
+    }
+    set last_gap $gap
+    incr added
+}
+puts [format "Clock: %d delay buffers; registers %.1f ps from the partitions' registers, partition pins at %.1f ps plus %.1f ps inside" \
+    $added $gap [mean_arrival $stage_pins] $internal]
+detailed_placement
+
+# Early return flags
+# u_return.south_return_q and south_finished_q open the landing clock gate from the south strip,
+# across the whole unit, and the gate checks its enable at its own clock, well ahead of the
+# registers behind it. Both flops take their clock one level up their branch, about 40 ps early.
+# Their inputs come from u_stage7's pins right above them and can afford that.
+set flags {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_return\.south_(return|finished)_q} [$inst getName]] && [flow_is_flop $inst]} { lappend flags $inst }
+}
+if {[llength $flags] != 2} { error "found [llength $flags] return flag registers" }
+foreach flag $flags {
+    set flag_clock [$flag findITerm CLK]
+    set leaf [[$flag_clock getNet] getFirstOutput]
+    if {$leaf eq "NULL" || ![flow_is_repeater [$leaf getInst]]} { error "[$flag getName] hangs on no clock buffer" }
+    set parent [[lindex [flow_signal_pins [$leaf getInst] INPUT] 0] getNet]
+    $flag_clock disconnect
+    $flag_clock connect $parent
+    puts "Clock: [$flag getName] clocked from [$parent getName], ahead of [[$leaf getInst] getName]"
+}
+
+# The trunk and the delays keep their cells through repair.
+set trunk_cells {}
+foreach inst [$block getInsts] {
+    if {[regexp {^clk_(trunk|tap|registers_delay)_} [$inst getName]]} { lappend trunk_cells [$inst getName] }
+}
+set_dont_touch [get_cells $trunk_cells]
+
+# Constraints behind the tree
+set ::clock_tree_built 1
+flow_read_sdc [flow_env FLOW_SDC]
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+# Setup repair
+repair_timing -setup -setup_margin 20
+
+# Hold repair
+# scan_en is released from its case analysis, so that the shift paths into the partitions'
+# chain inputs get their hold buffers too.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 15 -max_buffer_percent 40
+set_case_analysis 0 [get_ports scan_en]
+
+# Legalization
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement
+
+# Checks and reports
+estimate_parasitics -placement
+flow_check_layout
+report_design_area
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format full_clock_expanded \
+    -fields {fanout capacitance slew} -digits 1 > $build_dir/4_cts.timing.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format full_clock_expanded \
+    -digits 1 > $build_dir/4_cts.hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/4_cts.electrical.rpt
+
+save_step 4_cts

@@ -1,0 +1,12 @@
+# Whole sign-off of every level from the committed sources: both layouts to
+# GDS, the sign-off command at each level, then the project's own checks on
+# the routed netlists
+
+.PHONY: signoff
+
+# The partition's run goes first, because the top's levels check reads it
+signoff:
+	$(MAKE) signoff-stage
+	$(MAKE) signoff-top
+	$(MAKE) -k checks check-flat-timing \
+	    CHECK_STAGE_NETLIST=$(STAGE_DIR)/5_route.v TARGETS_TOP_DEF=$(TOP_DIR)/5_route.def
