@@ -55,7 +55,8 @@
       "+test=r1 +seed=5",
       "+test=r2 +seed=6",
       "+test=r3 +seed=7",
-      "+test=protocol +seed=8"
+      "+test=protocol +seed=8",
+      "+test=passes +seed=9"
     ],
     "timescale": "1ns/1ps"
   },

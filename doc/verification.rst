@@ -1,0 +1,143 @@
+Verification
+============
+
+The testbench (``tb/emlu_tb.sv``) drives ``emlu_top`` at its ports and never
+looks inside it. The table software in ``tb/emlu_model.sv`` keeps a shadow
+of every table, places keys by cuckoo moves and turns each change into
+configuration packets. The reference model in the same file applies every
+packet in the order in which it crosses the parser link, as section Ordering
+of Bandicoot-EMLU interface requires, and predicts the whole result vector
+of each lookup. The bench compares ``result_vector`` with the prediction bit
+for bit whenever ``result_valid`` is 1, and a result with no lookup in
+flight is an error.
+
+A lookup that reads a bank or action word that was never written is a fault
+of the bench, not of the unit, so the run stops with a message. The bench
+also checks the reset window (``parser_ready`` and ``result_valid`` stay 0,
+no handshake completes while the input logic is in reset), the latency of a
+lone lookup against ``K``, and that every lookup taken gets a result or was
+dropped by a reset. Its watchdogs stop a run after 3,000 cycles without a
+result or an accepted packet, and after 60,000 cycles in all.
+
+Runs
+----
+
+Each run starts with a power-up reset and one lookup with every table
+disabled, which sets the one-pass latency that later checks use. It ends
+with ``BENCH PASS`` or stops at the first fault with ``BENCH FAIL``. The
+nine runs together take about 2 s of simulation in Verilator.
+
+========================  ==========================================================  ======================
+Run                       Covers                                                      Figures it prints
+========================  ==========================================================  ======================
+``test=workload,seed=1``  All eight tables enabled with 4, 1, 2, 3, 2, 1, 3 and 4     ``workload_start_ns``,
+                          segments, back-to-back lookups, 85% of them hits. Final     ``workload_end_ns``,
+                          entries carry a nonzero own handle.                         ``passes_per_cycle``
+``test=writes,seed=2``    All eight tables enabled (table 7 alone at four segments)   common figures
+                          while keys are added and removed, entries moved, action
+                          words rewritten, a copy put in a second bank (the lowest
+                          bank must win) and an entry moved onto its own place.
+                          Final entries carry a nonzero own handle.
+``test=misses,seed=3``    Segments that reach past key bit 383, a disabled table      common figures
+                          with its other fields set, dropped opcodes, and changes
+                          of defaults and enables under traffic.
+``test=reset,seed=4``     Three resets under traffic with table writes in flight.     common figures
+                          The first lookup after each must take one pass.
+``test=r1,seed=5``        Segment-count writes to a table with folded lookups in      common figures
+                          flight (review finding R1).
+``test=r2,seed=6``        ``K`` falling and rising with lookups in flight (R2).       common figures
+``test=r3,seed=7``        Six resets with ``parser_valid`` and ``parser_ready`` at 1  common figures
+                          (R3), then three ``rst_n`` pulses of 0.4 cycle that no
+                          edge samples, each in a cycle that carries a result.
+``test=protocol,seed=8``  The cases of the protocol models, each named in the log:    common figures
+                          writes between passes, writes behind a lookup, moves,
+                          write look-ahead and ``K`` changes.
+``test=passes,seed=9``    Each table in turn alone at four segments, so it sets       common figures
+                          ``K``, then disabled with its four segments kept while
+                          another table's register is written. A lone lookup
+                          checks ``K`` each time.
+========================  ==========================================================  ======================
+
+The common figures are printed by every run at its end: the lookups taken,
+the results seen and those dropped by a reset, the hit and miss slots, the
+configuration packets, moves and keys that could not be placed, the cycles,
+and for each table the final hits on an entry whose own handle is not zero.
+In the runs that give final entries an own handle, the bench fails when a
+table has no such hit.
+
+Mutant results
+--------------
+
+The sign-off command draws 30 mutants over all modules and 20 more in control
+logic. A mutant is caught when one run fails or hangs, and one that a proof
+shows to change no output, or that the rules set aside, is replaced by another
+draw. The partition's configuration runs the same bench, so its mutants sit
+in all eight stage instances at once.
+
+==============  ===============  =========  ===========  ==================  =========
+Configuration   Draw             Counted    Caught       Replaced            Survived
+==============  ===============  =========  ===========  ==================  =========
+``emlu_top``    all modules      30         30           0                   0
+``emlu_top``    control logic    20         19           1 (proved equal)    1
+``emlu_stage``  all modules      30         29           1 (set aside)       1
+``emlu_stage``  control logic    20         20           0                   0
+==============  ===============  =========  ===========  ==================  =========
+
+Line and branch coverage of the RTL is 100% (269 lines, 78 branches).
+
+Mutants answered by tests
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Six mutants of the top's draw survive the eight runs that the bench had
+before, and five of them now fail a run.
+
+- ``u_stage7.u_result``, ``~final_pass`` stuck at 0 in ``take_handle``. A
+  final hit then ORs the entry's own handle into action-data bits [9:0]. The
+  table software wrote an own handle of 0 into every final entry, so this
+  showed only where a segment count dropped under existing entries (tables 0
+  and 2 in ``r1``, ``r2`` and ``protocol``), never on table 7. In
+  ``workload`` and ``writes`` final entries now carry a random nonzero own
+  handle, which the last pass never returns (Bandicoot-EMLU interface,
+  section Lookup of one table), and ``passes`` ends lookups on intermediate
+  entries of every table. Caught by ``workload``.
+- ``u_reset_sync_result.u_first``, ``SETN`` stuck at 1. The synchronizer that
+  gates ``result_valid`` then releases one edge after ``rst_n`` rises instead
+  of two. After a reset that spans an edge, ``result_valid_q`` is already
+  clear by then. A pulse that no edge samples leaves it holding the result
+  that lands at the next edge, and the mutant shows that result for a packet
+  taken before the reset. Caught by the pulses in ``r3``.
+- ``u_scoreboard``, ``shadow_enable_q`` of table 3 stuck at 1 in
+  ``enable_loaded``. A register write to any other table then marks table 3
+  enabled, so a disabled table 3 with four segments raises ``K`` (a lone
+  lookup took 208 cycles instead of 106). Caught by ``passes``.
+- ``u_scoreboard``, the select of ``segments_loaded`` for table 3 stuck at 0.
+  Table 3's segment count in the scoreboard never leaves 0, so ``K`` ignores
+  it and writes to it do not wait for its folded lookups. Caught by
+  ``passes`` while table 3 alone has four segments.
+- ``u_scoreboard``, the next value of table 0's ``shadow_enable_q`` stuck
+  at 1. Table 0 then always counts as enabled, which shows when it is
+  disabled with segments set. Caught by ``passes``.
+
+Survivors
+~~~~~~~~~
+
+Two mutants survive. Neither changes a port of ``emlu_top`` under any input
+sequence after reset, so no test is added for them.
+
+``emlu_top`` mutant 95, ``u_stage1.stage_id_q[0]`` stuck at 1.
+``stage_id_q`` has no reset and loads ``stage_id`` on every edge of the core
+clock. ``u_stage1`` has ``stage_id`` tied to 1, so bit 0 is 1 in both
+designs from the first edge on. Before that edge only ``own_write`` reads
+it, and what it feeds (``bank_write_q2``, the action-write pipe and the
+configuration register) is either cleared by ``rst`` at the following edges
+or written into memories whose power-up contents are undefined and which the
+software writes in full before a table is enabled. The scan chains that
+could load this flop with another value exist only in the layout, and the
+RTL ties ``scan_out`` low.
+
+``emlu_stage`` mutant 29, ``vector_q5[473]`` inverted. Bit 473 is
+metadata bit 89, which a stage copies from ``in_vector`` to ``out_vector``
+and never reads. The mutant is in every partition, so each pass inverts the
+bit eight times, and every lookup leaves ``u_stage7`` with its metadata
+restored, however many passes it takes. Only a bench of a single partition
+can see this at ``out_vector``, and through ``emlu_top`` no test can.
