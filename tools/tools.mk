@@ -35,7 +35,7 @@ endef
 define run_pnr
 @mkdir -p $(dir $(2))
 @echo "layout: $(1) $(3) -> $(2)"
-@$(3) $(PNR) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+@$(3) FLOW_HOOKS=tools/hooks $(PNR) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 endef
 
 # Checks that read a layout

@@ -1,0 +1,5 @@
+# Repair on extracted wires after detailed routing, with incremental rerouting
+# of the nets that change (place-and-route tool's own command)
+repair_routed_timing -rounds 2 -setup_margin 10 -hold_margin 5 \
+    -extract_args [list -ext_model_file [file join [flow_env PLATFORM_DIR] rcx_patterns.rules]] \
+    -route_args {-bottom_routing_layer M2 -top_routing_layer M6}
