@@ -42,3 +42,20 @@ set_input_delay {*}$outside -min 1 [get_ports {in_* rst stage_id* scan_in*}]
 # Chain to the stage below
 set_output_delay {*}$outside -max 613 [get_ports {out_* scan_out*}]
 set_output_delay {*}$outside -min -28 [get_ports {out_* scan_out*}]
+
+# Valid handshake between stages
+# in_valid enables the first clock gate straight from its port, and the gate's
+# enable is checked at its own clock pin, about 210 ps ahead of the registers
+# behind it. Upstream, out_valid leaves a register with little logic after it,
+# so the boundary is split 400 / 513 for this pair instead of 613 / 613 (the
+# sum stays 943 - 30). The gate gets back the 210 ps that its early clock takes.
+set_input_delay {*}$outside -max 400 [get_ports in_valid]
+set_output_delay {*}$outside -max 513 [get_ports out_valid]
+
+# Reset
+# The top drives rst from a register beside each partition's rst pin: about
+# 60 ps of clock-to-output at SS, up to 100 ps of skew between the top's
+# registers and the partition's, and 40 ps of port buffer and channel wire.
+# With 100 ps in hand that makes 300 ps. It leaves room for the hold cells
+# that the SRAM's ce_in needs, which the 613 ps budget did not.
+set_input_delay {*}$outside -max 300 [get_ports rst]

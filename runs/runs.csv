@@ -11,3 +11,14 @@ route-b-stage,emlu_stage,route,-84.5,-96.7,-1.5,265 (free tracks),2908,4590,,rep
 route-c-stage,emlu_stage,route,-64.0,-1273.6,+10.6,259 (free tracks),2887,4575,,OpenROAD extraction; 10 ps more hold at the SRAM clocks broke rst to SRAM setup; dropped
 route-d-stage,emlu_stage,route,-66.9,-66.9,-4.6,255 (free tracks),2872,4506,31951,sign-off run 2: FAIL (electrical)
 route-e-stage,emlu_stage,route,-67.4,-67.4,-0.6,286 (free tracks),2915,4525,32115,sign-off run 3: OPEN
+cts-a-top,emlu_top,clock tree,,,-515.9,,,,,registers on trunk branches 250 ps behind the partitions' registers; stopped in hold repair
+route-a-top,emlu_top,global route,+6.4,0,+10.9,5,384 (router),,,first RTL and partition views; tree step -58.6 on south_return_q to passes_q[0]
+route-b-top,emlu_top,global route,+24.3,0,+10.2,4,480 (router),,,scoreboard RTL change; second partition views
+route-c-top,emlu_top,global route,+31.3,0,+10.1,19,392 (router),7334,52780,third partition views; return flags clocked early; layout of sign-off run 2
+signoff-1-top,emlu_top,sign-off,,,,,,,,whole run stopped in the deck after 12 of 497 windows; partition views changed under it
+signoff-2-top,emlu_top,sign-off,+67.9,0,+8.1,19,64 (routing),7334,52780,all groups but the deck: FAIL (equiv and rtl at u_stage0/scan_in); open routing ir levels record
+route-d-top,emlu_top,global route,+80.3,0,+10.1,19,464 (router),,51667,fourth partition views; grid V6 cuts 78 nm apart
+signoff-3-top,emlu_top,sign-off,+117.6,0,+4.4,,,,51667,slack electrical and clocks only: all pass
+route-band-stage,emlu_stage,route,+12.4,0,+5.1,296 (free tracks),0,,,trial: SRAM views with a 0.24 um M4 access band and the new port budgets; first-round clock step; global-route estimates
+route-f-stage,emlu_stage,route,+56.3,0,+6.9,314 (free tracks),0,4462,31376,sign-off runs 4 (stale pending rows) and 5: PASS; register skew 52.5 ps
+route-g-stage,emlu_stage,route,+49.3,0,+5.7,313 (free tracks),0,,,trial: SRAM feeds below the root and the tree evened again; OpenROAD extraction; not signed off

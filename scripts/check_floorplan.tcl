@@ -238,31 +238,42 @@ foreach inst [$block getInsts] {
     }
     lappend scan $inst
 }
+
+# Through the enable's buffer tree, to its real depth. Nets already traced
+# keep their answer, and a tree deeper than the bound is a fault of its own.
+set tree_bound 64
+set enable_net [$enable getNet]
+set reaches [dict create]
+set too_deep 0
+proc reaches_enable {net} {
+    global reaches enable_net tree_bound too_deep
+    set path {}
+    set found 0
+    for {set depth 0} {$depth <= $tree_bound} {incr depth} {
+        if {$net eq "NULL"} break
+        if {$net eq $enable_net} { set found 1; break }
+        if {[dict exists $reaches [$net getName]]} { set found [dict get $reaches [$net getName]]; break }
+        lappend path [$net getName]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inputs [lmap iterm [[$driver getInst] getITerms] {
+            expr {[$iterm getSigType] eq "SIGNAL" && [[$iterm getMTerm] getIoType] eq "INPUT" ? $iterm : [continue]}
+        }]
+        if {[llength $inputs] != 1} break
+        set net [[lindex $inputs 0] getNet]
+    }
+    if {$depth > $tree_bound} { incr too_deep }
+    foreach name $path { dict set reaches $name $found }
+    return $found
+}
 set enable_faults 0
 foreach inst $scan {
-    set net [[$inst findITerm SE] getNet]
-    set from_enable [expr {$net ne "NULL" && $net eq [$enable getNet]}]
-    if {!$from_enable && $net ne "NULL"} {
-        set driver [$net getFirstOutput]
-        if {$driver ne "NULL"} {
-            # Through the enable's buffer tree
-            set source $driver
-            for {set depth 0} {$depth < 12 && !$from_enable} {incr depth} {
-                set input [lindex [lmap iterm [[$source getInst] getITerms] {
-                    expr {[$iterm getSigType] eq "SIGNAL" && [[$iterm getMTerm] getIoType] eq "INPUT" ? $iterm : [continue]}
-                }] 0]
-                if {$input eq "" || [$input getNet] eq "NULL"} break
-                if {[$input getNet] eq [$enable getNet]} { set from_enable 1; break }
-                set source [[$input getNet] getFirstOutput]
-                if {$source eq "NULL"} break
-            }
-        }
-    }
-    if {!$from_enable} {
+    if {![reaches_enable [[$inst findITerm SE] getNet]]} {
         incr enable_faults
         if {$enable_faults <= 10} { fault "[$inst getName]/SE is not driven by [$enable getName]" }
     }
 }
+if {$too_deep} { fault "$too_deep scan enable paths are deeper than $tree_bound cells" }
 if {$plain} { fault "$plain flops are not scan flops" }
 if {$enable_faults} { fault "$enable_faults scan flops miss the scan enable" }
 if {!$plain && !$enable_faults} { passed "[llength $scan] flops are scan flops on [$enable getName]" }
@@ -273,7 +284,7 @@ if {!$plain && !$enable_faults} { passed "[llength $scan] flops are scan flops o
 proc next_loads {net} {
     set found {}
     set front [list $net]
-    for {set depth 0} {$depth < 12 && [llength $front]} {incr depth} {
+    for {set depth 0} {$depth < $::tree_bound && [llength $front]} {incr depth} {
         set next {}
         foreach item $front {
             foreach iterm [$item getITerms] {

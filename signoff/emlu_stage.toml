@@ -15,7 +15,26 @@ sdc = ["constraints/emlu_stage_func.sdc"]
 name = "shift"
 sdc = ["constraints/emlu_stage_shift.sdc"]
 
-# Port budgets of the partition's own constraints, derived there
+# Port budgets of the partition's own constraints, derived there. The
+# named ports come first, since the first entry that matches binds.
+[[timing.port]]
+name = "in_valid"
+modes = ["func"]
+input_ns = [0.001, 0.4]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "out_valid"
+modes = ["func"]
+output_ns = [-0.028, 0.513]
+load_ff = 2
+
+[[timing.port]]
+name = "rst"
+modes = ["func"]
+input_ns = [0.001, 0.3]
+driver = "BUFx2_ASAP7_75t_L"
+
 [[timing.port]]
 name = "*"
 modes = ["func"]
@@ -32,12 +51,15 @@ output_ns = [-0.028, 6.97]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 2
 
+# The SRAMs are read with the pin-access band that the layout was made with.
 [[macro]]
 name = "fakeram_256x128"
+lef = "build/emlu_stage/sram/fakeram_256x128.lef"
 model = ["tb/models/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeram_256x64"
+lef = "build/emlu_stage/sram/fakeram_256x64.lef"
 model = ["tb/models/fakeram_256x64.v"]
 
 [[inserted]]

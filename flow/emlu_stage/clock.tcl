@@ -14,6 +14,7 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 # SRAM input. Their clock pins leave the net for the build and join the
 # register tree after it.
 set sram_pins {}
+set sram_buffers {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set pin [$inst findITerm clk]
@@ -23,10 +24,12 @@ foreach inst [$block getInsts] {
 }
 
 # Tree
-# The hierarchy allows 100 ps of skew across all partitions and the top, so
-# the partition keeps its own to 30 ps.
+# The hierarchy allows 100 ps of skew across all partitions and the top, and
+# the builder leaves the six gated vector branches and the free branch up to
+# 45 ps apart at placement, so the tree is evened out by skew alone.
 estimate_parasitics -placement
 clock_tree_synthesis -max_skew 30
+source [file join [flow_env FLOW_HOOKS] clock_balance.tcl]
 
 # SRAM clocks on the tree
 # Each SRAM gets a buffer of its own beside its clock pin, driven from the
@@ -77,6 +80,80 @@ foreach pin $sram_pins {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     puts [format "SRAM clock: %s by %s, fed beside %s" [$sram getName] [$buffer getName] [$leaf getName]]
+    lappend sram_buffers [list $buffer $pin $leaf]
+}
+detailed_placement
+
+# SRAM clock arrival
+# A buffer beside the SRAM still lands its clock 30 to 55 ps after the
+# registers', since the net above the leaf reaches it over a long wire. Each
+# SRAM therefore tries its feed from that net and from the three nets above
+# it, in every size of buffer, placed beside the SRAM or beside the feed's
+# driver. It keeps the one that least widens the spread of late arrivals at
+# SS, registers and SRAM together, and lands nearest the registers' mean.
+# Nets that also clock registers are passed by.
+set ::clock_tree_built 1
+flow_read_sdc [flow_env FLOW_SDC]
+estimate_parasitics -placement
+proc late_arrival {pin} {
+    set value [get_property [get_pins $pin] arrival_max_rise]
+    if {$value eq "" || $value eq "INF"} { error "no clock arrival at $pin" }
+    return $value
+}
+set register_pins {}
+foreach inst [$block getInsts] {
+    if {[flow_is_flop $inst]} { lappend register_pins [$inst getName]/CLK }
+}
+proc register_arrivals {} {
+    lmap pin $::register_pins { late_arrival $pin }
+}
+set arrivals [register_arrivals]
+set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set sizes {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+foreach entry $sram_buffers {
+    lassign $entry buffer pin leaf
+    set input [lindex [flow_signal_pins $buffer INPUT] 0]
+    set feeds {}
+    set feed [[lindex [flow_signal_pins $leaf INPUT] 0] getNet]
+    for {set level 0} {$level < 4 && $feed ne "NULL"} {incr level} {
+        set registers 0
+        foreach iterm [$feed getITerms] {
+            if {[flow_is_flop [$iterm getInst]]} { incr registers }
+        }
+        if {!$registers} { lappend feeds $feed }
+        set driver [$feed getFirstOutput]
+        if {$driver eq "NULL" || ![flow_is_repeater [$driver getInst]]} break
+        set feed [[lindex [flow_signal_pins [$driver getInst] INPUT] 0] getNet]
+    }
+    if {![llength $feeds]} { error "no clock net above [$leaf getName] is free of registers" }
+    set sram_clk "[[$pin getInst] getName]/clk"
+    set best {}
+    foreach feed $feeds {
+        $input disconnect
+        $input connect $feed
+        set places [list [$buffer getLocation] [[[$feed getFirstOutput] getInst] getLocation]]
+        foreach place $places {
+            $buffer setLocation {*}$place
+            foreach size $sizes {
+                $buffer swapMaster [[ord::get_db] findMaster $size]
+                estimate_parasitics -placement
+                set arrivals [register_arrivals]
+                set sram_arrival [late_arrival $sram_clk]
+                set spread [expr {max($sram_arrival, [tcl::mathfunc::max {*}$arrivals]) - min($sram_arrival, [tcl::mathfunc::min {*}$arrivals])}]
+                set error [expr {$spread + abs($sram_arrival - $target)}]
+                if {![llength $best] || $error < [lindex $best 0]} { set best [list $error $feed $place $size] }
+            }
+        }
+        $buffer setLocation {*}[lindex $places 0]
+    }
+    lassign $best error feed place size
+    $input disconnect
+    $input connect $feed
+    $buffer setLocation {*}$place
+    $buffer swapMaster [[ord::get_db] findMaster $size]
+    estimate_parasitics -placement
+    puts [format "SRAM clock: %s from %s by %s at %.1f ps, registers' mean %.1f ps" \
+        $sram_clk [$feed getName] $size [late_arrival $sram_clk] $target]
 }
 detailed_placement
 

@@ -67,6 +67,19 @@ save_step 5_1_global
 # Detailed route
 detailed_route -output_drc $build_dir/5_2_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6
 
+# Repair on extracted wires
+# Nets that cross the SRAM block come out of detailed routing far longer than
+# their global routes foretold, and a few then break the slew limit. Slew,
+# setup and hold are repaired once more on extracted parasitics, and the
+# router mends the nets that changed. scan_en is released again, so that its
+# tree and the shift paths are repaired too.
+unset_case_analysis [get_ports scan_en]
+source [file join [flow_env FLOW_HOOKS] routed_repair.tcl]
+set_case_analysis 0 [get_ports scan_en]
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
 # Antennas
 check_antennas -report_file $build_dir/5_2_antenna.rpt
 
