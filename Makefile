@@ -29,6 +29,7 @@ LIBERTY_SS := $(strip $(call kit_liberty,SS))
 LIBERTY_TT := $(strip $(call kit_liberty,TT))
 LIBERTY_FF := $(strip $(call kit_liberty,FF))
 MACRO_LIBERTY := $(KIT_LIB)/fakeram_256x128.lib $(KIT_LIB)/fakeram_256x64.lib
+STAGE_MACRO_LIBERTY := $(MACRO_LIBERTY)
 LEF_FILES := $(KIT_LEF)/asap7_tech_1x_201209.lef \
     $(foreach vt,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram_256x64.lef
@@ -79,6 +80,10 @@ SRAM_ACCESS_BAND := 0.24
 STAGE_SRAM_LEFS := $(STAGE_DIR)/sram/fakeram_256x128.lef $(STAGE_DIR)/sram/fakeram_256x64.lef
 STAGE_LEF_FILES := $(filter-out $(KIT_LEF)/fakeram_%,$(LEF_FILES)) $(STAGE_SRAM_LEFS)
 
+# The partition's libraries are named in each of its layout sessions, since
+# the top's rules export their own to everything that a top target builds.
+STAGE_ENV = MACRO_LIBERTY='$(STAGE_MACRO_LIBERTY)' LEF_FILES='$(STAGE_LEF_FILES)'
+
 $(eval $(call content_stamp,emlu_stage.sram_lef,$(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram_256x64.lef \
     scripts/sram_access_lef.py,$(SRAM_ACCESS_BAND)))
 
@@ -107,10 +112,10 @@ $(STAGE_DIR)/1_synth.v: $(STAMPS)/emlu_stage.synth.md5
 	$(call run_synth,emlu_stage,$(STAGE_RTL),$(STAGE_SDC),$@,)
 
 $(STAGE_DIR)/2_floorplan.odb $(STAGE_DIR)/2_floorplan.def &: $(STAMPS)/emlu_stage.floorplan.md5
-	$(call run_pnr,flow/emlu_stage/floorplan.tcl,$(STAGE_DIR)/logs/2_floorplan.log)
+	$(call run_pnr,flow/emlu_stage/floorplan.tcl,$(STAGE_DIR)/logs/2_floorplan.log,$(STAGE_ENV))
 
 $(STAGE_DIR)/3_place.odb $(STAGE_DIR)/3_place.def $(STAGE_DIR)/3_place.v &: $(STAMPS)/emlu_stage.place.md5
-	$(call run_pnr,flow/emlu_stage/place.tcl,$(STAGE_DIR)/logs/3_place.log)
+	$(call run_pnr,flow/emlu_stage/place.tcl,$(STAGE_DIR)/logs/3_place.log,$(STAGE_ENV))
 
 STAGE_VIEWS := $(STAGE_DIR)/emlu_stage.lef $(STAGE_DIR)/emlu_stage.v $(STAGE_DIR)/emlu_stage.sdc \
     $(foreach corner,SS TT FF,$(STAGE_DIR)/emlu_stage_$(corner).lib $(STAGE_DIR)/emlu_stage_$(corner).spef)
@@ -118,9 +123,9 @@ STAGE_VIEWS := $(STAGE_DIR)/emlu_stage.lef $(STAGE_DIR)/emlu_stage.v $(STAGE_DIR
 # Each corner's timing model is written in a session of its own, so that no
 # other corner's clock-to-output leaks into it.
 $(STAGE_VIEWS) &: $(STAMPS)/emlu_stage.views.md5
-	$(call run_pnr,flow/emlu_stage/views.tcl,$(STAGE_DIR)/logs/views_SS.log,FLOW_CORNERS=SS)
-	$(call run_pnr,flow/emlu_stage/views.tcl,$(STAGE_DIR)/logs/views_TT.log,FLOW_CORNERS=TT)
-	$(call run_pnr,flow/emlu_stage/views.tcl,$(STAGE_DIR)/logs/views_FF.log,FLOW_CORNERS=FF)
+	$(call run_pnr,flow/emlu_stage/views.tcl,$(STAGE_DIR)/logs/views_SS.log,$(STAGE_ENV) FLOW_CORNERS=SS)
+	$(call run_pnr,flow/emlu_stage/views.tcl,$(STAGE_DIR)/logs/views_TT.log,$(STAGE_ENV) FLOW_CORNERS=TT)
+	$(call run_pnr,flow/emlu_stage/views.tcl,$(STAGE_DIR)/logs/views_FF.log,$(STAGE_ENV) FLOW_CORNERS=FF)
 
 # Clock tree and routing
 # Repair after the tree and after global routing sees the slow corner for
@@ -133,10 +138,10 @@ $(eval $(call content_stamp,emlu_stage.route,$(STAGE_DIR)/4_cts.odb $(STAGE_SDC)
     flow/emlu_stage/route.tcl tools/hooks/routed_repair.tcl,$(PNR_VERSION) $(STAGE_REPAIR_CORNERS)))
 
 $(STAGE_DIR)/4_cts.odb $(STAGE_DIR)/4_cts.def &: $(STAMPS)/emlu_stage.cts.md5
-	$(call run_pnr,flow/emlu_stage/clock.tcl,$(STAGE_DIR)/logs/4_cts.log,FLOW_CORNERS='$(STAGE_REPAIR_CORNERS)')
+	$(call run_pnr,flow/emlu_stage/clock.tcl,$(STAGE_DIR)/logs/4_cts.log,$(STAGE_ENV) FLOW_CORNERS='$(STAGE_REPAIR_CORNERS)')
 
 $(STAGE_DIR)/5_route.odb $(STAGE_DIR)/5_route.def $(STAGE_DIR)/5_route.v &: $(STAMPS)/emlu_stage.route.md5
-	$(call run_pnr,flow/emlu_stage/route.tcl,$(STAGE_DIR)/logs/5_route.log,FLOW_CORNERS='$(STAGE_REPAIR_CORNERS)')
+	$(call run_pnr,flow/emlu_stage/route.tcl,$(STAGE_DIR)/logs/5_route.log,$(STAGE_ENV) FLOW_CORNERS='$(STAGE_REPAIR_CORNERS)')
 
 # Parasitics
 # The layout tool refuses to extract a layout that still has shorts, so
@@ -148,7 +153,7 @@ $(eval $(call content_stamp,emlu_stage.parasitics,$(STAGE_DIR)/5_route.def $(STA
 $(STAGE_DIR)/5_route.spef: $(STAMPS)/emlu_stage.parasitics.md5
 	@mkdir -p $(STAGE_DIR)/logs
 	@echo "extraction: $(STAGE_DIR)/5_route.def -> $@"
-	@FLOW_CORNERS='$(STAGE_REPAIR_CORNERS)' $(OPENROAD) -exit flow/emlu_stage/parasitics.tcl \
+	@$(STAGE_ENV) FLOW_CORNERS='$(STAGE_REPAIR_CORNERS)' $(OPENROAD) -exit flow/emlu_stage/parasitics.tcl \
 	    > $(STAGE_DIR)/logs/5_parasitics.log 2>&1 || { tail -30 $(STAGE_DIR)/logs/5_parasitics.log; exit 1; }
 
 # GDS

@@ -16,5 +16,9 @@ ci-function-stage:
 ci-early-stage: $(STAGE_DIR)/3_place.def
 	signoff run signoff/emlu_stage.toml --early $(STAGE_DIR)/3_place.def --out $(CI_DIR)/early_stage
 
-ci-early-top: $(TOP_DIR)/1_synth.v $(STAGE_VIEWS)
+# The partition's views are made in a make call of their own, since the
+# top's rules export their own libraries to everything that they build.
+ci-early-top:
+	$(MAKE) views-stage
+	$(MAKE) synth-top
 	signoff run signoff/emlu_top.toml --early $(TOP_DIR)/1_synth.v --out $(CI_DIR)/early_top
