@@ -220,3 +220,41 @@ newest views, whose own whole run had not finished.
 
 Not checked: DRC of any final GDS, and a whole sign-off run of the final
 build.
+
+Chain order and the run without the deck
+----------------------------------------
+
+The equivalence and RTL checks failed on the eight ``scan_in`` pins of
+``u_stage0``: the chains ran through the top's flops first, so those pins
+were fed from the last top flop, where the netlist of the RTL ties them to
+the ports. The placement script now runs each chain through ``u_stage0`` to
+``u_stage7`` as the netlist ties them and then through the top's flops to the
+``scan_out`` gate. The top was rebuilt from placement to GDS on the
+partition's signed-off views (4.4 minutes), and every check but the deck was
+run on it (``build/signoff_top_nodrc``)::
+
+    PASS  equiv, rtl  (only the stale pending rows failed)
+    FAIL  slack  hold/func/SS: -0.011921 ns, u_output.result_vector_q[74] to
+          u_arbiter.arb_vector_q[819]/SI; 15 of 23389 endpoints miss at FF
+    OPEN  routing  16 Lef58EolKeepOut markers on M5 at u_stage6 and u_stage7
+    OPEN  ir  drop/VDD: 10.581 % (at most 1.5), 74.1 mV at u_stage6
+
+=====================  ==============  ==============
+figure                 run 2           chains reordered
+=====================  ==============  ==============
+equiv, rtl             fail            pass
+setup WNS, SS          +67.9 ps        +36.6 ps
+hold WNS               +8.1 ps         -11.9 ps
+router markers         64              16
+IR drop, VDD           10.5%           10.6%
+placed cells           52,780          53,759
+=====================  ==============  ==============
+
+The new hold misses are scan-input paths between the output register and
+the arbiter's slot register that the reordered chains made. They want an
+ECO hold repair on the routed top, which was not run. The flat-timing script
+was run on both routed netlists with the sign-off extraction of the top, and
+reports -457.9 ps of setup, -482.8 ps of hold at the boundary into
+``u_stage0`` and 408 ps of skew. That contradicts the top's own sign-off with
+the partition's views (88 ps of skew), and the cause was not found in this
+round.

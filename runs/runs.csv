@@ -22,3 +22,4 @@ signoff-3-top,emlu_top,sign-off,+117.6,0,+4.4,,,,51667,slack electrical and cloc
 route-band-stage,emlu_stage,route,+12.4,0,+5.1,296 (free tracks),0,,,trial: SRAM views with a 0.24 um M4 access band and the new port budgets; first-round clock step; global-route estimates
 route-f-stage,emlu_stage,route,+56.3,0,+6.9,314 (free tracks),0,4462,31376,sign-off runs 4 (stale pending rows) and 5: PASS; register skew 52.5 ps
 route-g-stage,emlu_stage,route,+49.3,0,+5.7,313 (free tracks),0,,,trial: SRAM feeds below the root and the tree evened again; OpenROAD extraction; not signed off
+signoff-4-top,emlu_top,sign-off,+36.6,0,-11.9,,16 (routing),7368,53759,chains through the partitions first; all groups but the deck: FAIL (slack hold on SI); open routing ir

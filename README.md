@@ -9,42 +9,62 @@ writes and cuckoo moves arrive in-band as configuration packets. The unit is
 eight identical hardened stage partitions (`emlu_stage`, five SRAMs each)
 under a top (`emlu_top`).
 
-![Top level after placement](doc/images/emlu_top_place.png)
+![Top level after routing](doc/images/emlu_top_routed.png)
 
-The picture shows the placed top: the north strip with the top's logic, the
-eight partitions from `u_stage0` (north) to `u_stage7` (south), and the M7
-stripes kept for the chip. It comes from run `trial-place-top`.
+The picture shows the routed top (run `signoff-4-top`): the 96 um north strip
+with the top's logic, the eight partitions from `u_stage0` (north) to
+`u_stage7` (south), and the M7 stripes kept free for the chip. The routed
+partition is in `doc/images/emlu_stage_routed.png`.
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized at full size
-and placed on their designed floorplans, within the placement target at SS.
-The testbench passes all its runs on the RTL. Clock trees, routing and the
-whole sign-off runs are the current work. Open items are listed, with their
-figures, in `signoff/pending`.
+The design is **not signed off**.
+
+- The stage partition `emlu_stage` is closed: its whole sign-off run ends
+  SIGNOFF PASS (run `route-f-stage`, commit `229597a`). This rests on one
+  assumption about the memory view: the turned SRAMs use a run-time copy of
+  the kit's abstract whose M4 obstruction stops 0.24 um short of the pin
+  edge (see `runs/emlu_stage_backend.rst`). The real memory views must
+  provide such a band.
+- The top `emlu_top` is routed with its GDS, and every check but the deck has
+  run on it (run `signoff-4-top`): SIGNOFF FAIL on hold (-11.9 ps on 15
+  scan-input endpoints), with routing (16 M5 markers at the partitions' pins)
+  and IR drop (10.6% against 1.5%) open. The deck was not run whole, since it
+  takes about seven hours at the top.
+- The flat-timing script fails at the top-to-`u_stage0` boundary with figures
+  that the top's own sign-off does not show, and is not yet explained.
+- The RTL is frozen at commit `2092eb5` (`runs/rtl_freeze.rst`).
+- The ECO revision (result bus on the north edge, tighter port budgets) has
+  not been started.
+
+Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, recorded in
-`runs/runs.csv` and `runs/*.rst`, at commit `HEAD` of this file's last
-update unless stated.
+`runs/runs.csv` and `runs/*.rst`. The partition's come from commit `229597a`,
+the top's from commit `682666f` with the partition's signed-off views.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clock, SS | 943 ps | partition WNS +68.7 ps, top WNS -23.5 ps at placement | trial-place-stage, trial-place-top |
-| placement target | WNS no worse than -47 ps | met at both levels | trial-place-stage, trial-place-top |
-| throughput | at least 0.98 passes per cycle | 1.00 | bench `test=workload` on the RTL |
-| partition cells | estimate 26,000; ceiling 52,000 | 15,914 synthesized, 22,487 placed | trial-synth-stage, trial-place-stage |
-| top cells | estimate 16,000; ceiling 32,000 | 15,419 synthesized | trial-synth-top |
-| partition utilization | 48% | 41.4% placed | trial-place-stage |
-| SLVT share | at most 35% | 0.5% partition, 0.0% top, placed | `make check-targets` |
-| channels | at most 12 um | 4.05 um | `make check-targets` on the placed top |
-| M7 kept for the chip | a third of the tracks | 1,802 of 5,407 blocked | `make check-targets` on the placed top |
-| latency | 7 per partition, 62 per pass, 4 return | 6, 51, 2 cycles | `make check-latency` on the RTL |
-| mutants | 85% of 30, 70% of 20 | 93.3%, 85% | sign-off `mutants` on the RTL |
-| skew across the hierarchy | at most 100 ps | not measured yet (no clock tree) | |
-| static IR drop | 1.5% partition, 1.5% top | not measured yet | |
-| port budgets | 360 ps in, 380 ps out | constraints hold them; timed only at placement | |
+| clock, SS, partition | 943 ps | setup +56.3 ps, hold +6.9 ps (sign-off) | route-f-stage |
+| clock, SS, top | 943 ps | setup +36.6 ps, hold -11.9 ps (sign-off, partitions by their views) | signoff-4-top |
+| throughput | at least 0.98 passes per cycle | 1.00 | bench `test=workload` |
+| partition cells | estimate 26,000; synthesized at most 78,000 | 16,006 synthesized, 31,376 placed | route-f-stage |
+| top cells | estimate 16,000; synthesized at most 48,000 | 15,475 synthesized, 53,759 placed | signoff-4-top |
+| partition utilization | 48% | 45.4% | route-f-stage |
+| SLVT share | at most 35% | 0.5% partition, 0.0% top (placed) | `make check-targets` |
+| channels | at most 12 um | 4.05 um | `make check-targets` |
+| M7 kept for the chip | a third of the tracks | 1,802 of 5,407 blocked | `make check-targets` |
+| skew, partition alone | part of the 100 ps | 52.5 ps | route-f-stage |
+| skew across the hierarchy | at most 100 ps | 88.3 ps by the top's sign-off; 408 ps by the flat-timing script (unexplained) | signoff-4-top, `make check-flat-timing` |
+| port-register skew, top | 5% or 30 ps | 14.8 ps | signoff-4-top |
+| static IR drop | 1.5% partition, 1.5% top | 1.25% partition; 10.6% top | route-f-stage, signoff-4-top |
+| power (workload) | stated SRAM power included | 59.7 mW partition; 498.8 mW unit | route-f-stage, signoff-4-top |
+| latency | 7 per partition, 62 per pass, 4 return | 6, 51, 2 cycles | `make check-latency` |
+| coverage | 90% lines and branches | 100%, 100% | CI |
+| mutants | 85% of 30, 70% of 20 | top 100%, 95%; partition 96.7%, 100% | CI |
+| port budgets | 360 ps in, 380 ps out | met: `parser_ready` and `result_valid` +177 and +176 ps | signoff-2-top |
 
 ## Build and test
 
@@ -56,8 +76,10 @@ It runs the sign-off command's lock, design and bench checks and the mutants
 on both levels, the partition's flow through placement with its layout
 checks, the equivalence proof of the placed partition netlist against the
 RTL, the early sign-off runs of both levels and the floorplan check. `make`
-alone builds both levels through placement, and `make model` runs the
-protocol models (outside CI).
+alone builds the partition to its routed views. `make signoff`
+rebuilds every level from a clean checkout to GDS, runs the sign-off command
+at each level and then the project's own checks (outside CI; the top's deck
+alone takes about seven hours). `make model` runs the protocol models.
 
 The project needs the sign-off command `signoff`, OpenROAD, KLayout,
 Verilator and the ASAP7 platform of OpenROAD-flow-scripts, as installed on
@@ -73,4 +95,6 @@ can be a link to a cache folder.
 - `doc/design_review.rst`: the review findings and what covers them
 - `doc/integration.rst`: notes for the chip team
 - `doc/checks.rst`: the project's own checks
-- `runs/`: the run table and the records of the runs that decided something
+- `doc/verification.rst`: the testbench's runs and the mutant results
+- `runs/`: the run table, the records of the runs that decided something, and the RTL freeze
+- `signoff/reports/`: excerpts of the latest sign-off report of each level
