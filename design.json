@@ -60,7 +60,10 @@
       "+test=r2 +seed=6",
       "+test=r3 +seed=7",
       "+test=protocol +seed=8",
-      "+test=passes +seed=9"
+      "+test=passes +seed=9",
+      "+test=order_register +seed=10",
+      "+test=order_link +seed=11",
+      "+test=reset_edge +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

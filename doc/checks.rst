@@ -2,9 +2,10 @@ Project checks
 ==============
 
 The sign-off command judges most of the unit, from the testbench to DRC and
-LVS. Five short scripts of our own cover what it does not measure: unknown
-values after reset, the fixed latencies, scan shift, the layout targets of the
-specification and flat timing across the hierarchy. Each one ends with a line
+LVS. Six short scripts of our own cover what it does not measure: unknown
+values after reset, the synchronization of the reset's assertion, the fixed
+latencies, scan shift, the layout targets of the specification and flat
+timing across the hierarchy. Each one ends with a line
 
 ::
 
@@ -14,18 +15,19 @@ where a check with several targets joins its figures and limits with ``/``.
 It exits non-zero when a target is missed and also when it cannot run, for
 example on a missing netlist, tool or report line, a simulation that ends
 with an error, or a time-out (600 s for each simulation). ``make checks``
-runs the first four. Flat timing needs routed databases of both levels and is
+runs the first five. Flat timing needs routed databases of both levels and is
 run alone.
 
-=====================  ====================  =======================================  ======================
-Target                 Script                Checks                                   Limit
-=====================  ====================  =======================================  ======================
-``check-reset-x``      ``reset_xcheck``      control outputs known after reset        0 unknown cycles
-``check-latency``      ``latency``           partition, pass and return latency       7, 62 and 4 cycles
-``check-scan``         ``scan_shift``        every chain shifts its pattern through   0 wrong bits
-``check-targets``      ``design_targets``    SLVT share, channels, M7 tracks          35%, 12 um, two thirds
-``check-flat-timing``  ``flat_timing``       flat setup, hold and skew, SS and FF     0 ps, 0 ps, 100 ps
-=====================  ====================  =======================================  ======================
+===========================  ====================  =======================================  ======================
+Target                       Script                Checks                                   Limit
+===========================  ====================  =======================================  ======================
+``check-reset-x``            ``reset_xcheck``      control outputs known after reset        0 unknown cycles
+``check-reset-assertion``    ``reset_assertion``   registers that take the raw reset        0 loads
+``check-latency``            ``latency``           partition, pass and return latency       7, 62 and 4 cycles
+``check-scan``               ``scan_shift``        every chain shifts its pattern through   0 wrong bits
+``check-targets``            ``design_targets``    SLVT share, channels, M7 tracks          35%, 12 um, two thirds
+``check-flat-timing``        ``flat_timing``       flat setup, hold and skew, SS and FF     0 ps, 0 ps, 100 ps
+===========================  ====================  =======================================  ======================
 
 The simulations run in four states in the simulator, with the kit's cell
 models and the memory models of ``tb/models``. The kit ships models of its
@@ -39,8 +41,8 @@ Unknown values after reset
 
 ``tests/cases/reset_xcheck_tb.sv`` starts ``emlu_top`` from an unknown state
 with unknown memories, runs three cycles, then holds ``rst_n`` low for four
-cycles and releases it. From the first falling clock edge after ``rst_n``
-falls, it samples ``parser_ready``, ``result_valid`` and ``scan_out`` once a cycle (in
+cycles and releases it. From the falling clock edge after the fourth rising
+edge after ``rst_n`` falls, where the interface defines the ports, it samples ``parser_ready``, ``result_valid`` and ``scan_out`` once a cycle (in
 functional mode) and counts the cycles in which any bit is X or Z. Before the
 lookups it writes every bank word that they read, as a zero word where no
 entry lies, and the action data and configuration of two tables. Table 0 has
@@ -56,6 +58,20 @@ dropped by the reset aside).
 By default the unit runs as RTL. ``CHECK_STAGE_NETLIST=FILE`` puts a
 partition netlist in all eight places, and ``CHECK_TOP_NETLIST=FILE`` adds a
 netlist of the top.
+
+Reset assertion
+---------------
+
+``scripts/reset_assertion`` reads the top's synthesized netlist with the
+kit's LEF and the partition's abstract in the layout tool. It finds the
+flops whose asynchronous pins hang on ``rst_n`` (the synchronizer) and
+follows their outputs through logic to every input pin that they reach. An
+output port may be reached, and the D pin of one plain flop, the assertion
+stage, whose own output may reach only the D pin of one more plain flop (and
+scan inputs). Any other register, macro or partition pin that the raw
+output reaches is a fault, since it could take the reset's assertion in a
+different cycle from its neighbours or go metastable. ``RESET_NETLIST``
+names another netlist.
 
 Fixed latencies
 ---------------
@@ -195,17 +211,18 @@ Seen to fail
 
 Each check was run on a bad input made for it.
 
-======================  ======================================================  =========================
-Check                   Bad input                                               Result
-======================  ======================================================  =========================
-``check-reset-x``       output register without its reset, holding its value    166 unknown cycles
-``check-latency``       partition with two more output registers                8 and 67 cycles
-``check-scan``          partition netlist with one flop's ``SE`` tied low       447 wrong bits, chain 3
-``check-targets``       partition with every cell as SLVT                       96.1%
-``check-targets``       top with ``u_stage7`` moved 10 um south                 14.05 um channel
-``check-targets``       top with one M7 wire on a reserved track                1 track on the reserve
-``check-flat-timing``   placed netlists without parasitics                      fails, as designed
-======================  ======================================================  =========================
+===========================  ======================================================  =========================
+Check                        Bad input                                               Result
+===========================  ======================================================  =========================
+``check-reset-x``            output register without its reset, holding its value    166 unknown cycles
+``check-reset-assertion``    the top's netlist before design review S2               9 unsynchronized loads
+``check-latency``            partition with two more output registers                8 and 67 cycles
+``check-scan``               partition netlist with one flop's ``SE`` tied low       447 wrong bits, chain 3
+``check-targets``            partition with every cell as SLVT                       96.1%
+``check-targets``            top with ``u_stage7`` moved 10 um south                 14.05 um channel
+``check-targets``            top with one M7 wire on a reserved track                1 track on the reserve
+``check-flat-timing``        placed netlists without parasitics                      fails, as designed
+===========================  ======================================================  =========================
 
 A missing netlist or DEF, a missing simulator and a missing file of the flat
 run each ended their check with ``FAIL`` and a non-zero exit.

@@ -233,18 +233,23 @@ results                                   In the order of arrival on the parser 
 Reset
 -----
 
-``rst_n`` asserts the reset at once and releases it on ``clk``, through a
-two-stage synchronizer. The unit has one functional clock domain, so this is
-its only reset. Its effects are these.
+``rst_n`` is synchronized to ``clk`` in both directions. A two-stage
+synchronizer catches it, even a pulse that no edge samples, and two more
+flops pass its output on, so every register sees the reset at the same edge.
+The unit has one functional clock domain, so this is its only reset. Its
+effects are these, with edge 1 the first rising edge of ``clk`` after
+``rst_n`` falls.
 
-- ``parser_ready`` and ``result_valid`` fall as soon as ``rst_n`` is
-  asserted, since both are gated by the synchronizer's output, and stay 0
-  while the reset acts. ``parser_ready`` falls at least one cycle before the
+- ``parser_ready`` and ``result_valid`` fall right after edge 4 and stay 0
+  until the reset ends. ``parser_ready`` falls at least one cycle before the
   logic behind it enters reset and rises at least one cycle after it leaves,
-  so no packet is taken while that logic is in reset.
+  so no packet is taken while that logic is in reset. Sampled at edges 1 to
+  4, both may still be 1: a packet taken there is dropped like any other in
+  flight, and a result seen there is the correct result of a packet taken
+  before the reset.
 - Packets and writes in flight are dropped. A lookup packet taken before
-  the reset gives no result, and a write or the second half of a move may or
-  may not have been done.
+  the reset gives no result unless it leaves by edge 4, and a write or the
+  second half of a move may or may not have been done.
 - Every configuration register returns to its reset value, so all tables are
   disabled and ``K`` is 1.
 - The bank and action-data memories keep their contents. They are undefined

@@ -1,23 +1,32 @@
 Verification
 ============
 
-The testbench (``tb/emlu_tb.sv``) drives ``emlu_top`` at its ports and never
-looks inside it. The table software in ``tb/emlu_model.sv`` keeps a shadow
-of every table, places keys by cuckoo moves and turns each change into
-configuration packets. The reference model in the same file applies every
-packet in the order in which it crosses the parser link, as section Ordering
-of Bandicoot-EMLU interface requires, and predicts the whole result vector
-of each lookup. The bench compares ``result_vector`` with the prediction bit
+The testbench (``tb/emlu_tb.sv``) drives ``emlu_top`` at its ports and
+looks inside it only for the optional check described below. The table
+software in ``tb/emlu_model.sv`` keeps a shadow of every table, places keys
+by cuckoo moves and turns each change into configuration packets. The
+reference model in the same file applies every packet in the order in which
+it crosses the parser link, as section Ordering of Bandicoot-EMLU interface
+requires, and predicts the whole result vector of each lookup. The bench compares ``result_vector`` with the prediction bit
 for bit whenever ``result_valid`` is 1, and a result with no lookup in
 flight is an error.
 
 A lookup that reads a bank or action word that was never written is a fault
 of the bench, not of the unit, so the run stops with a message. The bench
-also checks the reset window (``parser_ready`` and ``result_valid`` stay 0,
-no handshake completes while the input logic is in reset), the latency of a
+also checks the reset window as section Reset of the interface gives it. A
+packet taken at edges 1 to 4 is counted as dropped, and a result seen there
+must match the model like any other. From edge 5 on, ``parser_ready`` and
+``result_valid`` must be 0 until ``parser_ready`` is back, and no handshake
+may complete. While a reset acts the bench offers only lookups, so the first
+packet after it is always one. The bench further checks the latency of a
 lone lookup against ``K``, and that every lookup taken gets a result or was
 dropped by a reset. Its watchdogs stop a run after 3,000 cycles without a
 result or an accepted packet, and after 60,000 cycles in all.
+
+With the macro ``EMLU_BENCH_INTERNAL`` defined, the bench also checks that
+the ``rst`` pins of ``u_stage0`` to ``u_stage7`` are equal at every edge of
+``clk``. The sign-off build leaves this check out, because there the bench
+may use only the ports of ``emlu_top`` and must run on netlists as well.
 
 Runs
 ----
@@ -25,7 +34,7 @@ Runs
 Each run starts with a power-up reset and one lookup with every table
 disabled, which sets the one-pass latency that later checks use. It ends
 with ``BENCH PASS`` or stops at the first fault with ``BENCH FAIL``. The
-nine runs together take about 2 s of simulation in Verilator.
+twelve runs together take about 2.5 s of simulation in Verilator.
 
 ========================  ==========================================================  ======================
 Run                       Covers                                                      Figures it prints
@@ -56,6 +65,22 @@ Run                       Covers                                                
                           ``K``, then disabled with its four segments kept while
                           another table's register is written. A lone lookup
                           checks ``K`` each time.
+``test=order_register,    A lookup that misses table 2, then a write of table 2's     common figures, and
+seed=10``                 default ID and data 1 to 70 cycles behind it, with the      for each round the
+                          link idle or filled with lookups. The lookup must get the   cycles from the
+                          old default and the one behind the write the new. Runs at   lookup's last pass to
+                          ``K`` = 1, at ``K`` = 2, and with the default taken on the  the write's grant
+                          last pass.
+``test=order_link,        Table 6 at four segments and a loop full of returning       common figures, and
+seed=11``                 passes, then a lookup of a key in one-segment table 1 and   for each round the
+                          an entry write to its place, in either order, as a clear    slots that returning
+                          and as a restore. Repeated with a free slot in every        passes took while the
+                          fourth and every second cycle.                              lookup waited
+``test=reset_edge,        25 resets under traffic and table writes, ``rst_n``         common figures, and
+seed=12``                 falling and rising 1%, 5%, 50%, 95% and 99% of a cycle      for each reset the
+                          before an edge. From edge 4 neither output may rise, even   packets and results
+                          between edges, and ``parser_ready`` must stay high once     at edges 1 to 4
+                          it is back while the first lookup is in flight.
 ========================  ==========================================================  ======================
 
 The common figures are printed by every run at its end: the lookups taken,
@@ -105,7 +130,9 @@ before, and five of them now fail a run.
   of two. After a reset that spans an edge, ``result_valid_q`` is already
   clear by then. A pulse that no edge samples leaves it holding the result
   that lands at the next edge, and the mutant shows that result for a packet
-  taken before the reset. Caught by the pulses in ``r3``.
+  taken before the reset. Caught by the pulses in ``r3``. The port copies
+  of the synchronizer were removed later (design review S2), and this
+  mutant went with them.
 - ``u_scoreboard``, ``shadow_enable_q`` of table 3 stuck at 1 in
   ``enable_loaded``. A register write to any other table then marks table 3
   enabled, so a disabled table 3 with four segments raises ``K`` (a lone
@@ -141,3 +168,17 @@ and never reads. The mutant is in every partition, so each pass inverts the
 bit eight times, and every lookup leaves ``u_stage7`` with its metadata
 restored, however many passes it takes. Only a bench of a single partition
 can see this at ``out_vector``, and through ``emlu_top`` no test can.
+
+Weaknesses
+~~~~~~~~~~
+
+The input logic's reset can be moved one edge earlier without any change at
+the ports, because ``parser_ready`` already falls one cycle before it. No
+run of the bench sees this change, and the offset rests on the RTL and the
+design review alone.
+
+The check that the eight partitions' ``rst`` pins are equal at every edge
+reads inside the design, which the sign-off bench does not allow, so it is
+compiled only with ``EMLU_BENCH_INTERNAL`` and does not run in sign-off or
+CI. The assertion synchronizer itself is held by ``make
+check-reset-assertion`` on the synthesized netlist.

@@ -1,6 +1,6 @@
 # Project checks that the sign-off command does not make
 
-.PHONY: checks check-reset-x check-latency check-scan check-targets check-flat-timing targets-stage \
+.PHONY: checks check-reset-x check-reset-assertion check-latency check-scan check-targets check-flat-timing targets-stage \
     targets-top flat-timing-func flat-timing-shift
 
 CHECK_DIR := $(BUILD)/checks
@@ -9,7 +9,7 @@ TOP_OWN_RTL := $(filter-out rtl/emlu_stage% rtl/emlu_sram_%,$(UNIT_RTL))
 MEMORY_MODELS := $(sort $(wildcard tb/models/*.v))
 CHECK_PACKETS := tests/cases/emlu_packets_pkg.sv
 
-checks: check-reset-x check-latency check-scan check-targets
+checks: check-reset-x check-reset-assertion check-latency check-scan check-targets
 
 # Kit cell models
 # The kit ships models of its RVT cells only. LVT and SLVT cells have the same
@@ -49,6 +49,15 @@ check-reset-x: $(KIT_MODELS)
 	    > $(RESET_X_DIR)/sources.f
 	$(call run_sim,reset_xcheck_tb,$(RESET_X_DIR)/sources.f,$(RESET_X_DIR)/sim.log,600,$(RTL_INC),$(KIT_MODELS))
 	@scripts/reset_xcheck $(RESET_X_DIR)/sim.log
+
+# Reset assertion
+# What the reset synchronizers' outputs reach in the top's synthesized netlist
+RESET_NETLIST ?= $(BUILD)/emlu_top/1_synth.v
+
+check-reset-assertion: $(RESET_NETLIST) $(STAGE_DIR)/emlu_stage.lef
+	$(call run_pnr,scripts/reset_assertion,$(CHECK_DIR)/reset_assertion.log,\
+	    RESET_NETLIST=$(RESET_NETLIST) RESET_LEFS='$(LEF_FILES) $(STAGE_DIR)/emlu_stage.lef' RESET_PIN=rst_n)
+	@grep -E '^(reset|CHECK)' $(CHECK_DIR)/reset_assertion.log
 
 # Fixed latencies
 LATENCY_DIR := $(CHECK_DIR)/latency

@@ -44,25 +44,18 @@ module emlu_top (
     .rst   (reset_sync)
   );
 
-  // Port copies of the synchronizer
-  // parser_ready and result_valid are gated by the reset so that both fall
-  // as soon as rst_n is asserted. Each port gate has its own synchronizer
-  // beside it, so no wire crosses the north strip between the synchronizer
-  // and the pin.
-  wire reset_parser_port;
-  wire reset_result_port;
+  // Assertion synchronizer
+  // The synchronizer's output rises asynchronously, so it feeds one flop only,
+  // and the second flop is the clean reset that everything else is taken
+  // from. Loads that sampled the raw output could see the assertion in
+  // different cycles or go metastable.
+  reg reset_assert_q;
+  reg reset_clean_q;
 
-  emlu_reset_sync u_reset_sync_parser (
-    .clk   (core_clk),
-    .rst_n (rst_n),
-    .rst   (reset_parser_port)
-  );
-
-  emlu_reset_sync u_reset_sync_result (
-    .clk   (core_clk),
-    .rst_n (rst_n),
-    .rst   (reset_result_port)
-  );
+  always @(posedge core_clk) begin
+    reset_assert_q <= reset_sync;
+    reset_clean_q <= reset_assert_q;
+  end
 
   // The front (pin register, FIFO and decoder) enters and leaves reset one
   // cycle after the rest of the top. The parser_ready register is held low
@@ -73,7 +66,7 @@ module emlu_top (
   reg reset_ready_q;
 
   always @(posedge core_clk) begin
-    reset_core_q <= reset_sync;
+    reset_core_q <= reset_clean_q;
     reset_front_q <= reset_core_q;
     reset_ready_q <= reset_front_q;
   end
@@ -91,14 +84,14 @@ module emlu_top (
   reg stage7_reset_q;
 
   always @(posedge core_clk) begin
-    stage0_reset_q <= reset_sync;
-    stage1_reset_q <= reset_sync;
-    stage2_reset_q <= reset_sync;
-    stage3_reset_q <= reset_sync;
-    stage4_reset_q <= reset_sync;
-    stage5_reset_q <= reset_sync;
-    stage6_reset_q <= reset_sync;
-    stage7_reset_q <= reset_sync;
+    stage0_reset_q <= reset_clean_q;
+    stage1_reset_q <= reset_clean_q;
+    stage2_reset_q <= reset_clean_q;
+    stage3_reset_q <= reset_clean_q;
+    stage4_reset_q <= reset_clean_q;
+    stage5_reset_q <= reset_clean_q;
+    stage6_reset_q <= reset_clean_q;
+    stage7_reset_q <= reset_clean_q;
   end
 
   // Parser link and FIFO
@@ -112,7 +105,6 @@ module emlu_top (
     .clk          (core_clk),
     .reset        (reset_front_q),
     .reset_ready  (ready_reset),
-    .reset_sync   (reset_parser_port),
     .scan_en      (scan_en),
     .parser_valid (parser_valid),
     .parser_ready (parser_ready),
@@ -534,7 +526,6 @@ module emlu_top (
   emlu_top_output u_output (
     .clk             (core_clk),
     .reset           (reset_core_q),
-    .reset_sync      (reset_result_port),
     .scan_en         (scan_en),
     .finished_valid  (landing_finished),
     .finished_vector (landing_vector),

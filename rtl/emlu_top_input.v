@@ -12,7 +12,6 @@ module emlu_top_input (
   input  wire                    clk,
   input  wire                    reset,
   input  wire                    reset_ready,
-  input  wire                    reset_sync,
   input  wire                    scan_en,
 
   input  wire                    parser_valid,
@@ -103,9 +102,7 @@ module emlu_top_input (
       parser_ready_q <= (committed < DEPTH);
   end
 
-  // The synchronizer output clears the port as soon as rst_n falls, because
-  // the synchronous resets behind it act only one or more edges later.
-  assign parser_ready = parser_ready_q & ~reset_sync;
+  assign parser_ready = parser_ready_q;
 
   // Entries and head read
   wire [DEPTH*PACKET_W-1:0] head_terms;

@@ -5,7 +5,6 @@
 module emlu_top_output (
   input  wire                   clk,
   input  wire                   reset,
-  input  wire                   reset_sync,
   input  wire                   scan_en,
 
   input  wire                   finished_valid,
@@ -37,8 +36,7 @@ module emlu_top_output (
     result_vector_q <= finished_vector;
   end
 
-  // Cleared by the synchronizer output from the moment rst_n falls
-  assign result_valid = result_valid_q & ~reset_sync;
+  assign result_valid = result_valid_q;
   assign result_vector = result_vector_q;
 
 endmodule

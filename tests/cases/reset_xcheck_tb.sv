@@ -173,14 +173,14 @@ module reset_xcheck_tb;
 
   // Stimulus
   initial begin
-    // Unknown start: a few cycles with the reset released. The outputs are
-    // checked from the first falling edge after rst_n falls.
+    // Unknown start: a few cycles with the reset released. The ports are
+    // defined from the fourth rising edge after rst_n falls, so they are
+    // checked from the falling edge after it.
     idle(3);
     #(PERIOD_NS / 4);
     rst_n = 1'b0;
-    @(negedge clk);
+    repeat (4) @(negedge clk);
     checking = 1'b1;
-    idle(3);
     rst_n = 1'b1;
     idle(20);
 
