@@ -165,10 +165,12 @@ set of RC rules. For each mode and corner it reports:
 
 Without parasitics the figures are printed but the check fails. The inputs
 are ``FLAT_TOP_NETLIST``, ``FLAT_STAGE_NETLIST``, ``FLAT_TOP_SPEF`` and
-``FLAT_STAGE_SPEF``, by default ``5_route.v`` and ``5_route.spef`` of each
-level's build folder. The two modes run in sessions of their own
-(``flat-timing-func``, ``flat-timing-shift``). Use ``make -k`` to see both
-when the first fails.
+``FLAT_STAGE_SPEF``, by default ``5_route.v`` of each level's build folder
+and the SS parasitics that each level's sign-off run extracted
+(``build/signoff_top`` and ``build/signoff_stage``). The two modes run in
+sessions of their own (``flat-timing-func``, ``flat-timing-shift``). Use
+``make -k`` to see both when the first fails. The log holds the worst setup
+and hold path of each corner in full.
 
 Results
 -------

@@ -109,12 +109,13 @@ targets-top:
 	@grep -E '^(targets|CHECK)' $(TARGETS_DIR)/emlu_top.log
 
 # Flat timing
-# The final netlists and parasitics of both levels, the partition's read
-# into each of its eight places. One session for each mode.
+# The final netlists of both levels and the parasitics that each level's
+# sign-off run extracted, the partition's read into each of its eight
+# places. One session for each mode.
 FLAT_TOP_NETLIST ?= $(BUILD)/emlu_top/5_route.v
 FLAT_STAGE_NETLIST ?= $(STAGE_DIR)/5_route.v
-FLAT_TOP_SPEF ?= $(BUILD)/emlu_top/5_route.spef
-FLAT_STAGE_SPEF ?= $(STAGE_DIR)/5_route.spef
+FLAT_TOP_SPEF ?= $(BUILD)/signoff_top/parasitics/SS.spef
+FLAT_STAGE_SPEF ?= $(BUILD)/signoff_stage/parasitics/SS.spef
 FLAT_DIR := $(CHECK_DIR)/flat
 FLAT_RUNS := flat-timing-func flat-timing-shift
 
