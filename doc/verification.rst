@@ -65,19 +65,19 @@ Run                       Covers                                                
                           ``K``, then disabled with its four segments kept while
                           another table's register is written. A lone lookup
                           checks ``K`` each time.
-``test=order_register,    A lookup that misses table 2, then a write of table 2's     common figures, and
-seed=10``                 default ID and data 1 to 70 cycles behind it, with the      for each round the
+``test=order_register``,  A lookup that misses table 2, then a write of table 2's     common figures, and
+``seed=10``               default ID and data 1 to 70 cycles behind it, with the      for each round the
                           link idle or filled with lookups. The lookup must get the   cycles from the
                           old default and the one behind the write the new. Runs at   lookup's last pass to
                           ``K`` = 1, at ``K`` = 2, and with the default taken on the  the write's grant
                           last pass.
-``test=order_link,        Table 6 at four segments and a loop full of returning       common figures, and
-seed=11``                 passes, then a lookup of a key in one-segment table 1 and   for each round the
+``test=order_link``,      Table 6 at four segments and a loop full of returning       common figures, and
+``seed=11``               passes, then a lookup of a key in one-segment table 1 and   for each round the
                           an entry write to its place, in either order, as a clear    slots that returning
                           and as a restore. Repeated with a free slot in every        passes took while the
                           fourth and every second cycle.                              lookup waited
-``test=reset_edge,        25 resets under traffic and table writes, ``rst_n``         common figures, and
-seed=12``                 falling and rising 1%, 5%, 50%, 95% and 99% of a cycle      for each reset the
+``test=reset_edge``,      25 resets under traffic and table writes, ``rst_n``         common figures, and
+``seed=12``               falling and rising 1%, 5%, 50%, 95% and 99% of a cycle      for each reset the
                           before an edge. From edge 4 neither output may rise, even   packets and results
                           between edges, and ``parser_ready`` must stay high once     at edges 1 to 4
                           it is back while the first lookup is in flight.
