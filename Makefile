@@ -68,28 +68,11 @@ STAGE_FLOW := flow/lib.tcl flow/emlu_stage/setup.tcl
 STAGE_SDC := constraints/emlu_stage_func.sdc
 PLACE_DENSITY ?= 0.6
 
-# SRAM views with a pin-access band
-# Turned by 90 degrees, the kit's SRAMs leave no room for a via onto their M4
-# pins, since the M4 obstruction covers the whole macro and the M4 supply
-# stripes start 48 nm from the pins. The partition reads copies in which both
-# stop 0.24 um short of the pin edge. That band holds the pin's track with a
-# minimum-area patch (0.002 um2 at 24 nm, so 84 nm long, laid either way), the
-# 72 nm that wide M4 keeps from it and the 48 nm end-of-line keep-out of the
-# stripe ends, which is 204 nm, rounded up to five M4 pitches.
-SRAM_ACCESS_BAND := 0.24
-STAGE_SRAM_LEFS := $(STAGE_DIR)/sram/fakeram_256x128.lef $(STAGE_DIR)/sram/fakeram_256x64.lef
-STAGE_LEF_FILES := $(filter-out $(KIT_LEF)/fakeram_%,$(LEF_FILES)) $(STAGE_SRAM_LEFS)
+STAGE_LEF_FILES := $(LEF_FILES)
 
 # The partition's libraries are named in each of its layout sessions, since
 # the top's rules export their own to everything that a top target builds.
 STAGE_ENV = MACRO_LIBERTY='$(STAGE_MACRO_LIBERTY)' LEF_FILES='$(STAGE_LEF_FILES)'
-
-$(eval $(call content_stamp,emlu_stage.sram_lef,$(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram_256x64.lef \
-    scripts/sram_access_lef.py,$(SRAM_ACCESS_BAND)))
-
-$(STAGE_SRAM_LEFS): $(STAMPS)/emlu_stage.sram_lef.md5
-	@mkdir -p $(@D)
-	@python3 scripts/sram_access_lef.py --band $(SRAM_ACCESS_BAND) $(KIT_LEF)/$(@F) $@
 
 $(STAGE_DIR)/%: export LEF_FILES := $(STAGE_LEF_FILES)
 $(STAGE_DIR)/%: export FLOW_BUILD_DIR := $(STAGE_DIR)
@@ -100,7 +83,7 @@ $(STAGE_DIR)/%: export PLACE_DENSITY := $(PLACE_DENSITY)
 $(eval $(call content_stamp,emlu_stage.synth,$(STAGE_RTL) $(RTL_INC)/emlu_defs.vh $(STAGE_SDC) $(SYNTH_SCRIPT),\
     $(SYNTH_VERSION) $(LIBERTY_SS) $(MACRO_LIBERTY)))
 $(eval $(call content_stamp,emlu_stage.floorplan,$(STAGE_DIR)/1_synth.v $(STAGE_SDC) $(STAGE_FLOW) \
-    flow/emlu_stage/floorplan.tcl flow/emlu_stage/pdn.tcl $(STAGE_SRAM_LEFS),$(PNR_VERSION) $(STAGE_LEF_FILES)))
+    flow/emlu_stage/floorplan.tcl flow/emlu_stage/pdn.tcl,$(PNR_VERSION) $(STAGE_LEF_FILES)))
 $(eval $(call content_stamp,emlu_stage.place,$(STAGE_DIR)/2_floorplan.odb $(STAGE_SDC) $(STAGE_FLOW) \
     flow/emlu_stage/place.tcl,$(PNR_VERSION) $(PLACE_DENSITY)))
 $(eval $(call content_stamp,emlu_stage.equiv,$(STAGE_RTL) $(RTL_INC)/emlu_defs.vh $(STAGE_DIR)/3_place.v \
@@ -162,7 +145,7 @@ $(STAGE_DIR)/5_route.spef: $(STAMPS)/emlu_stage.parasitics.md5
 # are given whole, since KLayout reads relative ones from the DEF's folder.
 STAGE_GDS := $(STAGE_DIR)/emlu_stage.gds
 KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-$(eval $(call content_stamp,emlu_stage.gds,$(STAGE_DIR)/5_route.def scripts/merge_gds.py $(STAGE_SRAM_LEFS),\
+$(eval $(call content_stamp,emlu_stage.gds,$(STAGE_DIR)/5_route.def scripts/merge_gds.py,\
     $(STAGE_LEF_FILES) $(KIT_GDS)))
 
 $(STAGE_GDS): $(STAMPS)/emlu_stage.gds.md5
@@ -190,7 +173,7 @@ equiv-stage: $(STAGE_DIR)/equiv/pass
 $(STAGE_DIR)/equiv/pass: $(STAMPS)/emlu_stage.equiv.md5
 	$(call run_equiv,emlu_stage,$(STAGE_RTL),$(STAGE_DIR)/3_place.v,$(STAGE_DIR)/1_synth.stages,$(@D))
 
-check-floorplan-stage: $(STAGE_DIR)/3_place.def $(STAGE_SRAM_LEFS)
+check-floorplan-stage: $(STAGE_DIR)/3_place.def
 	$(call run_pnr_check,scripts/check_floorplan.tcl,$(STAGE_DIR)/logs/check_floorplan.log,\
 	    CHECK_LEVEL=emlu_stage CHECK_DEF=$(STAGE_DIR)/3_place.def LEF_FILES='$(STAGE_LEF_FILES)')
 

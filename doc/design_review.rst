@@ -68,16 +68,17 @@ it. Findings from our own work are added at the end.
      - 1,089 result pins do not fit the 64 um of east edge beside a 64 um
        north strip on M4 alone.
      - moderate
-     - North strip of 96 um, outline 346 x 704 um, result pins on M4 and M6.
+     - North strip of 96 um, result pins on M4 and M6. Since S1 the outline
+       is 355.97 x 697.41 um.
      - top pin placement and the floorplan check in CI
    * - R8
      - M6 runs east-west, so north-south vector bits can cross the bank block
        only on M5, and the rotated banks' M4 supply stripes must be fed from
        M6.
      - moderate
-     - Vector on M5 over the banks; M6 straps over the banks with stacked
-       vias to their M4 supply.
-     - partition global route and grid check (not yet run)
+     - Vector on M5 over the banks. Since S1 the banks stand upright, their
+       M4 stripes run east-west and are fed from M5 straps over the banks.
+     - partition routing and the sign-off grid and IR checks
 
 Findings from our own work
 --------------------------
@@ -97,9 +98,8 @@ Findings from our own work
        72 um partition needs, a via onto any pin needs M4 over the
        obstruction: about 2,550 router markers at the SRAM pins.
      - serious
-     - Open. Either a memory view with a pin-access band for turned use, or
-       partitions about 90 um tall with the banks unturned, which moves the
-       outline away from 2:1 and the utilization away from 48%.
+     - Closed by S1: the banks now stand upright and the kit's own views
+       are used.
      - partition routing, drc and lvs in the sign-off run
    * - F2
      - ``in_valid`` enables the first clock gate straight from its port. The
@@ -142,3 +142,67 @@ Findings from our own work
        ``scan_out`` gate, so the partitions' scan pins keep the RTL's
        connections.
      - sign-off ``equiv`` and ``rtl`` at the top; scan shift check
+
+Second review
+-------------
+
+A second reading of the plan against the specification found the cases
+below. Each held for the plan as written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - The plan turns the banks by 90 degrees to fit a 72 um partition. A
+       finFET layout allows mirrors and turns by 180 degrees only, since all
+       fins and gates run one way. The SRAM views hold no transistors, so
+       the checks pass on a placement that cannot be built, and upright the
+       84 um banks do not fit in 72 um.
+     - serious
+     - The partition is now 170.64 x 137.16 um with the five SRAMs upright
+       (R0 or MY) in one row across its middle. The top holds two columns
+       of four: ``u_stage0`` to ``u_stage3`` run south in R0, ``u_stage4``
+       to ``u_stage7`` run north in MX, the chain turns in a south strip,
+       and the return path ends next to the arbiter. The SRAMs' M4 stripes
+       are fed from M5 straps.
+     - floorplan check (SRAMs in R0 or MY, partitions in R0 or MX); both
+       levels' sign-off runs
+   * - S2
+     - The reset synchronizer's output rises asynchronously and fed nine
+       synchronous registers directly, among them the eight partition reset
+       registers and the one that delays the input logic's reset. Asserted
+       just before an edge, it can be taken in different cycles or leave a
+       register metastable. Simulation shows nothing, and the reset's timing
+       is excepted.
+     - serious
+     - Two plain flops follow the synchronizer and every reset is taken
+       from the second. The ports are no longer gated by the synchronizer's
+       output, so ``parser_ready`` and ``result_valid`` fall at a stated
+       edge (see the interface's Reset section).
+     - ``make check-reset-assertion`` on the synthesized top; bench run
+       ``test=reset_edge``
+   * - S3
+     - With every table at one segment, a default-action write right behind
+       a lookup on its last pass finds every count at zero. If only counts
+       of passes still to come were kept, the write would overtake the
+       lookup inside the partition and change the default that it returns.
+     - serious
+     - Already in the design: ``in_flight_q`` counts every lookup until it
+       lands, and a configuration-register write waits until it is zero.
+     - bench run ``test=order_register``
+   * - S4
+     - With returning passes in every slot, a lookup waits for its first
+       pass while the next packet, a write that clears its entry, is decoded.
+       Writes go before first passes, so the write could overtake the
+       lookup, and the plan states no order between them.
+     - moderate
+     - The specification states link order, and the decoder takes a
+       configuration packet only from the head of the one FIFO, so it sees
+       a write only after every earlier lookup has had its first pass.
+     - bench run ``test=order_link``

@@ -117,42 +117,52 @@ pipeline flops (SDFHx1, 0.36 um²)        7,010         2,555
 other cells after synthesis              8,900         about 550
 =======================================  ============  ==========================
 
-The outline stays at 340 x 71.8 um, because it is set by the pins and the
-SRAM block rather than by the cell area: the banks, turned to 16.72 um, take
-two rows with a 13 um compare channel between them, and each edge needs a
-band of about 12 um for the pipeline registers. Placed, the partition reaches
-41% utilization (cells, taps and SRAMs over the core). The clock tree, the
-hold pads on ``in_*`` and the repair buffers add several points after
-placement, so the finished partition is judged against the 48% target.
+The outline is 170.64 x 137.16 um. The SRAMs must stand upright (R0 or MY),
+because a finFET layout may be mirrored or turned by 180 degrees but never by
+90, so the 84 um banks set the height: one row of five SRAMs across the
+middle, with a register band of about 25 um along each of the north and
+south edges. The width then follows from the area at 48% utilization, and it
+still takes the chain pins (below). The banks' pin edges face logic columns:
+bank 0 faces the west column, banks 1 and 2 face the compare column in the
+middle from both sides, and bank 3 and the action SRAM face the east column.
+Placed, the partition reaches about 44% utilization; the clock tree and hold
+buffers add a few points after placement, so the finished partition is judged
+against the 48% target.
 
 Partition pins
 ~~~~~~~~~~~~~~
 
 Each partition has 1,108 chain inputs on its north edge and 1,108 chain
-outputs on its south edge, on M5 at 0.048 um pitch. The 340 um edge has about
-7,000 M5 tracks, so the pins take a sixth of them and are spread over the
-whole width in bit order. The same bit sits at the same x on both edges, so
-the stacked partitions join pin to pin across the 4 um channels.
+outputs on its south edge, on M5 at a pitch of 0.144 um (three tracks), in
+bit order over 160 um of the 170.64 um edge. The same bit sits at the same x
+on both edges, so partitions stacked in a column join pin to pin across the
+4 um channels, mirrored ones too. Each scan input stands in the middle of its
+eighth of the edge, above the slice of flops that its chain takes.
 
 Top
 ~~~
 
-The unit is 346 x 704 um, about 2:1. From north to south it holds a 96 um
-strip for the top's own logic, eight partitions of 72 um with seven channels
-of 4 um, and a 4 um strip at the south::
+The unit is 355.97 x 697.41 um, about 2:1. The partitions stand in two
+columns of four with an 8.64 um channel between the columns and 3.02 um
+margins at the sides. From north to south the unit holds a 96 um strip for
+the top's own logic, four rows of partitions with three channels of 4.05 um,
+and a 40.5 um strip at the south::
 
-    96 + 8 x 72 + 7 x 4 + 4 = 704 um
+    96.12 + 4 x 137.16 + 3 x 4.05 + 40.5 = 697.41 um
 
 The north strip is set by the result pins. 1,089 pins on the 96 um of east
 edge beside the strip fit on M4 and M6 together (2,000 M4 slots at 0.048 um
 and 1,500 M6 slots at 0.064 um, less the supply straps), where M4 alone would
-not.
+not. The south strip carries the chain from ``u_stage3`` across to
+``u_stage4``: every one of the 1,108 bits moves east by 179.28 um, so all of
+them cross the middle of the strip, and M2, M4 and M6 at half use give about
+32 tracks per um of height.
 
 M7 runs north to south and is the only layer that the top has over the
-partitions. The unit is 346 um wide, which gives about 5,400 M7 tracks at
-0.064 um. The chip keeps a third (1,800) for its pipe-to-pipe buses, which we
-block with evenly spread routing blockages. Of the remaining 3,600 the return
-path needs about 1,200 and the M7 power straps take a few hundred.
+partitions. The unit is 355.97 um wide, which gives 5,562 M7 tracks at
+0.064 um. The chip keeps a third (1,854) for its pipe-to-pipe buses, which we
+block with 18 evenly spread routing blockages. The rest carries the power
+straps, the clock trunk and whatever the router takes over the partitions.
 
 Floorplan
 ---------
@@ -161,20 +171,27 @@ Floorplan
 Region             Content
 =================  ===========================================================
 north strip        parser pins on the west edge, input register, decoder,
-                   scoreboard, arbiter and the return landing register;
+                   scoreboard and arbiter over ``u_stage0``; the return
+                   path's south and landing registers over ``u_stage7``;
                    output register under the east half, result pins on the
                    east edge on M4 and M6
-partitions         ``u_stage0`` (north) to ``u_stage7`` (south), all R0,
-                   340 x 72 um, chain pins aligned
-channels           return-path register and repeaters, clock tree taps
-south strip        the return's turn from ``u_stage7``'s south pins up to M7
+partitions         west column ``u_stage0`` (north) to ``u_stage3`` in R0,
+                   east column ``u_stage4`` (south) to ``u_stage7`` in MX,
+                   170.64 x 137.16 um, chain pins aligned in each column
+channels           partition reset registers, clock tree taps; the clock
+                   trunk in the channel between the columns
+south strip        the chain's turn from ``u_stage3`` to ``u_stage4``
 =================  ===========================================================
 
-Inside a partition the four banks are rotated to 84 x 16.72 um and sit in a
-2 x 2 block around the compare logic, with their pins facing it. The
-action-data SRAM sits beside the block. Vector bits that cross the SRAM block
-use M5, the only north-south layer that the SRAMs leave free, and M6 straps
-over the banks feed their M4 supply stripes through stacked vias.
+Inside a partition the SRAMs stand upright in one row (see Partition
+above). Vector bits cross the SRAM row on M5, which the SRAMs leave free,
+and M5 straps over the SRAMs feed their east-west M4 supply stripes and join
+the M6 straps above.
+
+The return path leaves ``u_stage7`` at its north edge, straight into the
+south register above it. The landing register sits in the rows above that,
+and its bits cross the north strip westward to the arbiter's select in front
+of ``u_stage0`` within the landing cycle, about 180 um of wire.
 
 The ECO revision is planned in now. It moves the result pins to the east half
 of the north edge and tightens the budgets to 470 ps in and 500 ps out. The
@@ -195,20 +212,24 @@ the partitions' scan pins keep the connections that the RTL gives them and
 the equivalence proof compares them as they are.
 
 The clock pin sits on the west edge at mid-height, in the channel between
-``u_stage3`` and ``u_stage4``. A balanced binary tree on M7 reaches a ``clk``
-pin at the centre of each partition's north edge with equal wire to every
-tap. A spine fed from one end would put ``u_stage7`` about 200 ps behind
-``u_stage0``, twice the skew limit. The north strip's registers hang on a
-branch that is balanced to a partition's internal latency.
+partition rows 1 and 2. A balanced binary tree stands in the channel between
+the columns: the root in that channel reaches the channels above rows 1 and
+3, each of these the middle of its two rows, and each of those the two
+partitions of its row, the west one at the centre of its north edge and the
+east one at the centre of its south edge, which is where the mirrored
+partition has its ``clk`` pin. Every pin thus sees the same wire from the
+root. The north strip's registers hang on a branch that is balanced to a
+partition's internal latency.
 
 Hold between partitions is budgeted once. Each partition's constraints give
 ``in_*`` a minimum input delay equal to the upstream clock-to-output at FF less
 the allowed skew, so every partition pads its own inputs and the top needs no
 hold buffers in the channels.
 
-``rst_n`` asserts the reset at once and is released through a two-stage
-synchronizer. The synchronized reset is registered again beside each
-partition's ``rst`` pin. ``parser_ready`` enters reset one cycle before the
+``rst_n`` passes a two-stage synchronizer, which asserts at once and releases
+on the clock, and then two plain flops, so that its assertion is
+synchronized too. Every reset in the unit is taken from the second of these
+flops, and it is registered again beside each partition's ``rst`` pin. ``parser_ready`` enters reset one cycle before the
 input logic and leaves it one cycle after, so no packet is taken while the
 logic behind the port is in reset.
 
@@ -219,5 +240,6 @@ The SRAMs dominate the stated power: 32 banks at 5 mW and 8 action memories
 at 3 mW, 184 mW in all. Partitions carry M1 and M2 rails and M5 and M6 straps
 with their supply pins on M6. The top adds M7 straps that join the partitions'
 M6 pins and are fed at the chip's grid points, which the top's sign-off
-configuration names as sources. The 3% drop limit per rail is split into 1.5%
+configuration names as sources. M7 may be at most 0.64 um wide, so each free
+band of the reservation holds two VDD and VSS pairs of 0.544 um straps. The 3% drop limit per rail is split into 1.5%
 in a partition and 1.5% at the top, since the two drops add.

@@ -112,7 +112,7 @@ targets-top:
 # The final netlists of both levels and the parasitics that each level's
 # sign-off run extracted, the partition's read into each of its eight
 # places. One session for each mode.
-FLAT_TOP_NETLIST ?= $(BUILD)/emlu_top/5_route.v
+FLAT_TOP_NETLIST ?= $(BUILD)/emlu_top/6_eco.v
 FLAT_STAGE_NETLIST ?= $(STAGE_DIR)/5_route.v
 FLAT_TOP_SPEF ?= $(BUILD)/signoff_top/parasitics/SS.spef
 FLAT_STAGE_SPEF ?= $(BUILD)/signoff_stage/parasitics/SS.spef

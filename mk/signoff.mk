@@ -9,4 +9,4 @@ signoff:
 	$(MAKE) signoff-stage
 	$(MAKE) signoff-top
 	$(MAKE) -k checks check-flat-timing \
-	    CHECK_STAGE_NETLIST=$(STAGE_DIR)/5_route.v TARGETS_TOP_DEF=$(TOP_DIR)/5_route.def
+	    CHECK_STAGE_NETLIST=$(STAGE_DIR)/5_route.v TARGETS_TOP_DEF=$(TOP_DIR)/6_eco.def

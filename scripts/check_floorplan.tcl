@@ -7,10 +7,10 @@ set targets {
     emlu_stage {
         utilization_max 48.0
         keep_out {2.16 1.08}
-        orientations {fakeram_256x128 {R90 MXR90 R270 MYR90} fakeram_256x64 {R90 MXR90 R270 MYR90}}
-        pins_face_middle 1
+        orientations {fakeram_256x128 {R0 MY} fakeram_256x64 {R0 MY}}
+        pin_clearance 10.0
         edges {in_* N out_* S clk N rst N stage_id* N scan_en N scan_in* N scan_out* S}
-        signal_pin_layers {M5}
+        signal_pin_layers {M3 M5}
         twins {in_ out_ scan_in scan_out}
         centred_pin clk
         scan_enable scan_en
@@ -18,7 +18,7 @@ set targets {
     }
     emlu_top {
         keep_out {0 0}
-        orientations {emlu_stage {R0}}
+        orientations {emlu_stage {R0 MX}}
         edges {parser_* W rst_n W result_* E clk W scan_clk W scan_en W scan_mode W scan_in* W scan_out* W}
         signal_pin_layers {M4 M6}
         scan_enable scan_en
@@ -168,18 +168,33 @@ foreach inst $macros {
         fault "macro [$inst getName] is $orient, not [join [dict get $orientations $master] { or }]"
     }
     if {![$inst isPlaced]} { incr macro_faults; fault "macro [$inst getName] is not placed" }
-    if {[target pins_face_middle 0]} {
+    set clearance [target pin_clearance 0]
+    if {$clearance > 0} {
         set box [$inst getBBox]
         set sides {}
         foreach iterm [$inst getITerms] {
             if {[$iterm getSigType] ne "SIGNAL"} continue
             set pin [$iterm getBBox]
-            if {[$pin yMin] == [$box yMin]} { dict incr sides S } elseif {[$pin yMax] == [$box yMax]} { dict incr sides N } else { dict incr sides other }
+            if {[$pin xMin] == [$box xMin]} { dict incr sides W } elseif {[$pin xMax] == [$box xMax]} { dict incr sides E } else { dict incr sides other }
         }
-        set facing [expr {[$box yCenter] > $middle ? "S" : "N"}]
-        if {[dict keys $sides] ne [list $facing]} {
+        if {[llength [dict keys $sides]] != 1 || [dict keys $sides] eq "other"} {
             incr macro_faults
-            fault "macro [$inst getName] has its pins on [dict keys $sides], not all facing the middle ($facing)"
+            fault "macro [$inst getName] has its pins on [dict keys $sides], not on one side edge"
+            continue
+        }
+        # Free width in front of the pin edge, up to the next macro or the core's edge
+        set side [dict keys $sides]
+        set free [expr {$side eq "W" ? [$box xMin] - [$core xMin] : [$core xMax] - [$box xMax]}]
+        foreach other $macros {
+            if {$other eq $inst} continue
+            set zone [$other getBBox]
+            if {[$zone yMax] <= [$box yMin] || [$zone yMin] >= [$box yMax]} continue
+            if {$side eq "W" && [$zone xMax] <= [$box xMin]} { set free [expr {min($free, [$box xMin] - [$zone xMax])}] }
+            if {$side eq "E" && [$zone xMin] >= [$box xMax]} { set free [expr {min($free, [$zone xMin] - [$box xMax])}] }
+        }
+        if {$free < round($clearance * $dbu)} {
+            incr macro_faults
+            fault [format "macro %s has %.2f um in front of its pins (%s), under %.1f" [$inst getName] [expr {double($free) / $dbu}] $side $clearance]
         }
     }
 }

@@ -51,15 +51,12 @@ output_ns = [-0.028, 6.97]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 2
 
-# The SRAMs are read with the pin-access band that the layout was made with.
 [[macro]]
 name = "fakeram_256x128"
-lef = "build/emlu_stage/sram/fakeram_256x128.lef"
 model = ["tb/models/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeram_256x64"
-lef = "build/emlu_stage/sram/fakeram_256x64.lef"
 model = ["tb/models/fakeram_256x64.v"]
 
 [[inserted]]

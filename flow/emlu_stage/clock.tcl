@@ -8,6 +8,13 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M6 -clock M4-M6
 
+# Register bands
+# The bands have done their work in placement. The tree builder keeps its buffers out of them,
+# which left the leaves of the 25 um deep bands on long wires and slow edges, so they are
+# dropped here.
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+
 # SRAM clocks off the tree
 # The tree builder would give the five SRAMs a macro tree of their own and
 # clock them well ahead of the registers, which costs hold buffers on every
@@ -27,6 +34,9 @@ foreach inst [$block getInsts] {
 # The hierarchy allows 100 ps of skew across all partitions and the top, and
 # the builder leaves the six gated vector branches and the free branch up to
 # 45 ps apart at placement, so the tree is evened out by skew alone.
+# Clock pins must see at most 60 ps of slew at the typical corner. The tree
+# aims at 50 ps at the slow corner, where the builder works.
+set_max_transition 50 -clock_path [all_clocks]
 estimate_parasitics -placement
 clock_tree_synthesis -max_skew 30
 source [file join [flow_env FLOW_HOOKS] clock_balance.tcl]

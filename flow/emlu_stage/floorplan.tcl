@@ -7,15 +7,17 @@ link_design $design
 flow_read_sdc [flow_env FLOW_SDC]
 
 # Outline
-# The vector needs 1,108 pin pairs at a pitch of 0.288 um (six M5 tracks),
-# so the block is 6,296 sites wide (339.984 um, also a whole number of M5
-# tracks). 266 rows (71.82 um) stack eight partitions and seven 4 um channels
-# under the top's north strip. The core keeps 20 sites and 2 rows off the edge
-# for the end caps and the outer rails.
+# The SRAMs stand upright (84 um tall), since a finFET layout may be mirrored
+# or turned by 180 degrees but never by 90. The block is 3,160 sites wide
+# (170.64 um, also a whole number of M5 tracks), which takes the 1,122 north
+# pins at a pitch of 0.144 um (three M5 tracks). 508 rows (137.16 um) hold
+# the SRAM row and a register band of about 92 rows along each of the north
+# and south edges, and give the 48% utilization of the plan. The core keeps
+# 20 sites and 2 rows off the edge for the end caps and the outer rails.
 set site_width 0.054
 set row_height 0.27
-set die_width [expr {6296 * $site_width}]
-set die_height [expr {266 * $row_height}]
+set die_width [expr {3160 * $site_width}]
+set die_height [expr {508 * $row_height}]
 set core_x [expr {20 * $site_width}]
 set core_y [expr {2 * $row_height}]
 initialize_floorplan -site asap7sc7p5t \
@@ -24,47 +26,46 @@ initialize_floorplan -site asap7sc7p5t \
 source [file join [flow_env PLATFORM_DIR] openRoad make_tracks.tcl]
 set_routing_layers -signal M2-M6 -clock M2-M6
 
-# SRAM block
-# Four banks turned to 84 x 16.72 um form a 2 x 2 block around the compare
-# logic, with their pins facing it: the north pair is turned by R90 with its
-# pins on the south edge, the south pair by R270 with its pins on the north
-# edge. The east bank of the north pair and the west bank of the south pair
-# are mirrored (MXR90, MYR90), which puts all four read ports (rd_out, the 37
-# um at one end of the pin row) next to each other at the middle of the block,
-# where the 4:1 select of the compare sits. The action SRAM, turned alike,
-# closes the south row.
-#
-# The macros are 4.32 um (80 sites) apart and the block is centred in x. The
-# compare channel between the rows is about 13 um (48 rows) high, which leaves
-# a band of 45 rows (12.15 um) for the pipeline registers along each of the
-# north and south edges.
+# SRAM row
+# The four banks and the action SRAM stand side by side across the middle of
+# the block, in R0 (pins on the west edge) or MY (pins on the east edge).
+# Each pin edge faces a logic column: bank 0 faces the west column, banks 1
+# and 2 face the compare column in the middle from both sides, and bank 3 and
+# the action SRAM face the east column from both sides. Banks 0 and 1, and
+# banks 2 and 3, stand back to back 1.08 um apart. The banks' read data thus
+# meet in or next to the compare column, and the action SRAM's read data
+# leave the east column for the south band.
 set banks [lsort -dictionary [flow_instances_of fakeram_256x128]]
 set action [flow_instances_of fakeram_256x64]
 if {[llength $banks] != 4 || [llength $action] != 1} {
     error "expected four fakeram_256x128 and one fakeram_256x64, found [llength $banks] and [llength $action]"
 }
-set bank_width 84.0
-set bank_height 16.72
-set action_width 42.0
-set gap [expr {80 * $site_width}]
-set block_width [expr {2 * $bank_width + $action_width + 2 * $gap}]
-set west [expr {round(($die_width - $block_width) / 2 / $site_width) * $site_width}]
-set east [expr {$west + $bank_width + $gap}]
-set south_row [expr {$core_y + 45 * $row_height}]
-set north_row [expr {ceil(($south_row + $bank_height + 48 * $row_height) / $row_height - 1e-6) * $row_height}]
+set sram_width 16.72
+set bank_height 84.0
+set action_height 42.0
+set back_gap [expr {20 * $site_width}]
+set west_column [expr {296 * $site_width}]
+set compare_column [expr {556 * $site_width}]
+set east_column [expr {408 * $site_width}]
+set x0 [expr {$core_x + $west_column}]
+set x1 [expr {$x0 + $sram_width + $back_gap}]
+set x2 [expr {$x1 + $sram_width + $compare_column}]
+set x3 [expr {$x2 + $sram_width + $back_gap}]
+set x4 [expr {$x3 + $sram_width + $east_column}]
+set bank_y [expr {$core_y + 96 * $row_height}]
+set action_y [expr {$bank_y + ($bank_height - $action_height) / 2}]
 
-place_macro -macro_name [lindex $banks 0] -location [list $west $north_row] -orientation R90 -exact
-place_macro -macro_name [lindex $banks 1] -location [list $east $north_row] -orientation MXR90 -exact
-place_macro -macro_name [lindex $banks 2] -location [list $west $south_row] -orientation MYR90 -exact
-place_macro -macro_name [lindex $banks 3] -location [list $east $south_row] -orientation R270 -exact
-place_macro -macro_name $action -location [list [expr {$east + $bank_width + $gap}] $south_row] \
-    -orientation R270 -exact
+place_macro -macro_name [lindex $banks 0] -location [list $x0 $bank_y] -orientation R0 -exact
+place_macro -macro_name [lindex $banks 1] -location [list $x1 $bank_y] -orientation MY -exact
+place_macro -macro_name [lindex $banks 2] -location [list $x2 $bank_y] -orientation R0 -exact
+place_macro -macro_name [lindex $banks 3] -location [list $x3 $bank_y] -orientation MY -exact
+place_macro -macro_name $action -location [list $x4 $action_y] -orientation R0 -exact
+if {$x4 + $sram_width > $die_width - $core_x} { error "the SRAM row does not fit in the core" }
 
 # SRAM pins on tracks
-# The SRAM pins are 24 nm squares on M4, and the placer cannot snap a turned
-# macro to the tracks. Off the tracks the router finds no access point to any
-# of them, so each SRAM is moved up and to the right by under one pitch until
-# its pins sit on an M4 track in y and an M5 track in x.
+# The SRAM pins are 24 nm squares on M4. Off the tracks the router finds no
+# access point to them, so each SRAM is moved up and to the right by under one
+# pitch until its pins sit on an M4 track in y and an M5 track in x.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set m5_x [[$block findTrackGrid [$tech findLayer M5]] getGridX]
@@ -94,36 +95,58 @@ foreach name [concat $banks $action] {
 }
 
 # Pins
-# Chain ports go on M5 in port order and bit order, west to east, each out_*
-# bit straight below its in_* bit so that stacked partitions abut pin to pin.
-# clk sits at the centre of the north edge, with the scan inputs west of it
-# and the static inputs east of it. The scan outputs lie below the scan inputs.
-set pitch [expr {6 * 0.048}]
+# Chain ports go in port order and bit order, west to east, each out_* bit
+# straight below its in_* bit so that stacked partitions abut pin to pin,
+# mirrored ones (MX) too. Pins take M5 and M3 by turns, 0.144 um apart, so
+# that pins on one layer stand 0.288 um apart: at 0.144 um on M5 alone the
+# end-of-line rules left the top's router no way onto most of them.
+# clk sits at the centre of the north edge with the static inputs east of it.
+# Each scan input stands in the middle of its eighth of the row, above the
+# slice of flops that its chain takes, and its scan output below it, so that
+# neither end of a chain has far to go.
+set pitch [expr {3 * 0.048}]
 set centre [expr {0.012 + round(($die_width / 2 - 0.012) / 0.048) * 0.048}]
+set m3_offset 0.009
+set m3_pitch 0.036
 set chain_ports {valid write pass passes table target index vector}
 set chain {}
 foreach port $chain_ports { lappend chain {*}[flow_port_bits in_$port] }
-set half [expr {[llength $chain] / 2}]
-set west_pins [lrange $chain 0 [expr {$half - 1}]]
-set east_pins [lrange $chain $half end]
 set scan_pins [flow_port_bits scan_in]
 set static_pins [concat [flow_port_bits scan_en] [flow_port_bits rst] [flow_port_bits stage_id]]
+set slices [llength $scan_pins]
+set per_slice [expr {int(ceil([llength $chain] / double($slices)))}]
+set north_pins {}
+set west_count 0
+for {set slice 0} {$slice < $slices} {incr slice} {
+    set group [lrange $chain [expr {$slice * $per_slice}] [expr {($slice + 1) * $per_slice - 1}]]
+    set half [expr {[llength $group] / 2}]
+    if {$slice == $slices / 2} {
+        set west_count [llength $north_pins]
+        lappend north_pins clk {*}$static_pins
+    }
+    lappend north_pins {*}[lrange $group 0 [expr {$half - 1}]] [lindex $scan_pins $slice] {*}[lrange $group $half end]
+}
 
-set north_pins [concat $west_pins $scan_pins clk $static_pins $east_pins]
-set first [expr {$centre - ([llength $west_pins] + [llength $scan_pins]) * $pitch}]
-set x $first
+set first [expr {$centre - $west_count * $pitch}]
+set index 0
 foreach pin $north_pins {
-    place_pin -pin_name $pin -layer M5 -location [list $x $die_height] -force_to_die_boundary
+    set x [expr {$first + $index * $pitch}]
+    set layer M5
+    if {$index % 2} {
+        set layer M3
+        set x [expr {$x - fmod($x - $m3_offset + 1e-6, $m3_pitch) + 1e-6}]
+    }
+    place_pin -pin_name $pin -layer $layer -location [list $x $die_height] -force_to_die_boundary
     set twin [string map {in_ out_ scan_in scan_out} $pin]
     if {$twin ne $pin} {
-        place_pin -pin_name $twin -layer M5 -location [list $x 0] -force_to_die_boundary
+        place_pin -pin_name $twin -layer $layer -location [list $x 0] -force_to_die_boundary
     }
-    set x [expr {$x + $pitch}]
+    incr index
 }
 
 # Taps
 # Rows stop 2.16 um beside and 1.08 um above and below each SRAM, which closes
-# the 4.32 um gaps between them to cells.
+# the gaps between back-to-back SRAMs to cells.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x 2.16 -halo_width_y 1.08
 

@@ -19,10 +19,12 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAM grid
-# The turned SRAMs carry their supply on north-south M4 stripes, which only
-# the east-west M6 straps cross, so stacked vias join the two. The grid's halo
-# also keeps the core's M5 straps off the SRAMs, where M5 carries the vector.
+# The SRAMs carry their supply on east-west M4 stripes, which the M6 straps
+# run alongside and never cross. Their own M5 straps, twice as dense as the
+# core's, cross the stripes and take the supply up to M6.
 define_pdn_grid -name sram -macro -cells {fakeram_.*} -halo 1.0
-add_pdn_connect -grid sram -layers {M4 M6}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen

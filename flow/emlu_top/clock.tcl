@@ -28,6 +28,9 @@ foreach name $stages {
     if {[$pin getNet] eq "NULL"} { error "$name has no clock net" }
     $pin disconnect
 }
+# The builder would copy the clock mux to split its loads, which leaves the register tree on a
+# copy that the balance below cannot reach.
+set_dont_touch [get_cells u_clock_mux.u_select]
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
     -buf_list {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R} \
@@ -37,24 +40,44 @@ set register_root [lindex [flow_far_pins $mux OUTPUT] 0]
 if {[llength [flow_far_pins $mux OUTPUT]] != 1} { error "the clock mux drives [llength [flow_far_pins $mux OUTPUT]] cells after the tree" }
 
 # Places
-# A cell of the tree sits in row 7 of the channel right above a partition, where the rows
-# stand at the same height over every partition's north edge. Channel 0 is the first rows of
-# the north strip.
+# Row r of partitions has u_stage<r> in the west column, with its clock pin at the middle of its
+# north edge, and u_stage<7-r> in the east column, with its pin at the middle of its south edge.
+# Channel k is the channel above row k (channel 0 is the first rows of the north strip and
+# channel 4 the last rows of the south strip); a cell of the tree sits in its middle row. The
+# trunk stands in the rows between the columns.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 proc channel_y {index} {
-    set stage [$::block findInst [lindex $::stages $index]]
-    expr {[[$stage getBBox] yMax] + 7 * $::row_height}
-}
-# A cell goes to the first free sites east of x in the row at y, clear of the taps and of the
-# tree's own cells, so that legalization never has to move two fixed cells apart.
-proc place_cell {inst x y} {
-    set row ""
-    foreach candidate [$::block getRows] {
-        if {[[$candidate getBBox] yMin] == $y} { set row $candidate }
+    if {$index < 4} {
+        set stage [$::block findInst [lindex $::stages $index]]
+        return [expr {[[$stage getBBox] yMax] + 7 * $::row_height}]
     }
-    if {$row eq ""} { error "no row at [microns $y] um for [$inst getName]" }
+    set stage [$::block findInst [lindex $::stages 3]]
+    expr {[[$stage getBBox] yMin] - 8 * $::row_height}
+}
+proc middle_y {row} {
+    set box [[$::block findInst [lindex $::stages $row]] getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    expr {$y - ($y - [$box yMin]) % $::row_height}
+}
+# A cell goes to the first free sites east of x in the nearest row at y, clear of the taps and
+# of the tree's own cells, so that legalization never has to move two fixed cells apart. A
+# full row passes the cell on to the rows above and below it by turns.
+proc place_in_row {inst x y} {
+    set row ""
+    set nearest ""
+    foreach candidate [$::block getRows] {
+        set box [$candidate getBBox]
+        if {[$box yMin] != $y} continue
+        set distance [expr {$x < [$box xMin] ? [$box xMin] - $x : ($x > [$box xMax] ? $x - [$box xMax] : 0)}]
+        if {$nearest eq "" || $distance < $nearest} {
+            set row $candidate
+            set nearest $distance
+        }
+    }
+    if {$row eq ""} { return 0 }
     set width [[$inst getMaster] getWidth]
+    set x [expr {max($x, [[$row getBBox] xMin])}]
     set x [expr {$x - $x % $::site_width}]
     set taken {}
     foreach other [$::block getInsts] {
@@ -66,10 +89,17 @@ proc place_cell {inst x y} {
         lassign $span low high
         if {$low < $x + $width && $x < $high} { set x [expr {$high + ($::site_width - $high % $::site_width) % $::site_width}] }
     }
-    if {$x + $width > [[$row getBBox] xMax]} { error "no room in the row at [microns $y] um for [$inst getName]" }
+    if {$x + $width > [[$row getBBox] xMax]} { return 0 }
     $inst setOrient [$row getOrient]
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
+    return 1
+}
+proc place_cell {inst x y} {
+    foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
+        if {[place_in_row $inst $x [expr {$y + $step * $::row_height}]]} { return }
+    }
+    error "no room within six rows of [microns $y] um for [$inst getName]"
 }
 proc new_buffer {name master x y input} {
     set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
@@ -82,53 +112,39 @@ proc new_buffer {name master x y input} {
 }
 
 # Trunk
-# The pins sit at the centre of each partition's north edge, one slot of 75.87 um apart. The
-# trunk climbs on M7 in one column half a slot east of the pins, and every level halves its
-# span: the root in the channel of the clock pin reaches channels 2 and 6 over 151.7 um, these
-# reach channels 1, 3, 5 and 7 over 75.9 um, and each of those feeds one tap straight above it
-# and one a slot to the west along its own channel. Each tap then runs half a slot back to its
-# pin, so every pin sees the same wire from the root. The column keeps out of the M7 band that
-# the chip holds, and the taps stay within 3 um of each other in wire.
-set pin_x [[[[$block findInst [lindex $stages 0]] findITerm clk] getBBox] xCenter]
-set slot [expr {[[[$block findInst [lindex $stages 0]] getBBox] yMin] - [[[$block findInst [lindex $stages 1]] getBBox] yMin]}]
-set column [expr {$pin_x + $slot / 2}]
-set m7 [[ord::get_db_tech] findLayer M7]
-set clearance [expr {round($dbu)}]
-foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    if {[$box getTechLayer] ne $m7 || [$box yMax] - [$box yMin] < $slot} continue
-    set low [expr {[$box xMin] - $clearance}]
-    set high [expr {[$box xMax] + $clearance}]
-    if {$column > $low && $column < $high} {
-        set column [expr {$column - $low < $high - $column ? $low : $high}]
-    }
-}
-puts [format "Clock: pins at x %.3f um, trunk column at x %.3f um, slot %.3f um" \
-    [microns $pin_x] [microns $column] [microns $slot]]
+# A binary tree in the rows between the columns, with the same wire from the root to every
+# pin. The root in channel 2 reaches channels 1 and 3 (one slot of 141.2 um), each of these
+# the middle of its two rows (half a slot), and each of those the two taps of its row (half a
+# slot again): the west tap in the channel above the row and the east tap in the channel below
+# it. Each tap then runs 87.5 um along its channel to its pin, west or east alike.
+set west_pin [[[$block findInst [lindex $stages 0]] findITerm clk] getBBox]
+set east_pin [[[$block findInst [lindex $stages end]] findITerm clk] getBBox]
+set column [expr {([$west_pin xCenter] + [$east_pin xCenter]) / 2}]
+set column [expr {$column - $column % $site_width}]
+set beside [expr {round(2.0 * $dbu)}]
+puts [format "Clock: pins at x %.3f and %.3f um, trunk column at x %.3f um" \
+    [microns [$west_pin xCenter]] [microns [$east_pin xCenter]] [microns $column]]
 
 set trunk_cell BUFx8_ASAP7_75t_R
 set tap_cell BUFx4f_ASAP7_75t_R
 set mux_y [lindex [$mux getLocation] 1]
-set beside [expr {round(2.0 * $dbu)}]
 set trunk_net [new_buffer clk_trunk_head BUFx12f_ASAP7_75t_R [[$mux getBBox] xMax] $mux_y $core_net]
-set root_net [new_buffer clk_trunk_root $trunk_cell [expr {$column + $beside}] [channel_y 4] $trunk_net]
-set half_nets {}
-foreach index {2 6} {
-    lappend half_nets [new_buffer clk_trunk_$index $trunk_cell [expr {$column + $beside}] [channel_y $index] $root_net]
-}
-set pair 0
-foreach index {1 3 5 7} {
-    set pair_net [new_buffer clk_trunk_$index $trunk_cell $column [channel_y $index] [lindex $half_nets [expr {$pair / 2}]]]
-    set north [expr {$index - 1}]
-    set tap_net [new_buffer clk_tap_$north $tap_cell $column [channel_y $north] $pair_net]
-    [[$block findInst [lindex $stages $north]] findITerm clk] connect $tap_net
-    set tap_net [new_buffer clk_tap_$index $tap_cell [expr {$column - $slot}] [channel_y $index] $pair_net]
-    [[$block findInst [lindex $stages $index]] findITerm clk] connect $tap_net
-    incr pair
+set root_net [new_buffer clk_trunk_root $trunk_cell $column [channel_y 2] $trunk_net]
+foreach half {0 1} {
+    set half_net [new_buffer clk_trunk_half_$half $trunk_cell $column [channel_y [expr {1 + 2 * $half}]] $root_net]
+    foreach row [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
+        set row_net [new_buffer clk_trunk_row_$row $trunk_cell $column [middle_y $row] $half_net]
+        set west_stage [lindex $stages $row]
+        set east_stage [lindex $stages [expr {7 - $row}]]
+        set tap_net [new_buffer clk_tap_$row $tap_cell [expr {$column - $beside}] [channel_y $row] $row_net]
+        [[$block findInst $west_stage] findITerm clk] connect $tap_net
+        set tap_net [new_buffer clk_tap_[expr {7 - $row}] $tap_cell $column [channel_y [expr {$row + 1}]] $row_net]
+        [[$block findInst $east_stage] findITerm clk] connect $tap_net
+    }
 }
 
 # Trunk wiring
-# Trunk nets keep double width and spacing over the partitions, beside the return path's wires.
+# Trunk nets keep double width and spacing.
 create_ndr -name clock_trunk -spacing *2 -width *2
 foreach net [$block getNets] {
     if {[string match clknet_trunk_* [$net getName]]} { assign_ndr -ndr clock_trunk -net [$net getName] }
@@ -184,6 +200,7 @@ set step 0.0
 while 1 {
     estimate_parasitics -placement
     set gap [expr {[mean_arrival $flop_pins] - [mean_arrival $stage_pins] - $internal}]
+    puts [format "Clock: %d delay buffers, registers %.1f ps off the partitions' registers" $added $gap]
     if {$added == 1} { set step [expr {abs($gap - $last_gap)}] }
     if {$added > 0 && abs($gap) <= $step / 2} break
     if {$added >= 40} { error [format "registers still %.1f ps off the partitions after %d buffers" $gap $added] }

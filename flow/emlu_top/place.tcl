@@ -9,8 +9,8 @@ set block [ord::get_db_block]
 
 # Region members
 # The placer and repair put each new buffer into the region of the cell that it serves, which
-# would pull the return path's repeaters into the south strip. Only the floorplan's members
-# stay, and the rest are taken out again before every legalization.
+# would pull the repeaters of the return path and of the link into the regions. Only the
+# floorplan's members stay, and the rest are taken out again before every legalization.
 set members {}
 foreach group [$block getGroups] {
     foreach inst [$group getInsts] { dict set members [$inst getName] 1 }
@@ -41,8 +41,7 @@ save_step 3_1_global
 # gate. The partitions' scan pins then keep the connections of the RTL, so the equivalence
 # proof compares them as they are. The flops are cut into eight slices from west to east, and
 # each slice is walked from north to south in strips of ten rows, east and west by turns. The
-# flops south of the north strip, in the channels and the south strip, come first, since the
-# chain arrives from u_stage7 at the south edge.
+# few flops south of the north strip, beside the partitions' reset pins, come last.
 set flops {}
 foreach inst [$block getInsts] {
     if {[flow_is_flop $inst] && [$inst findITerm SI] ne "NULL"} {
@@ -70,7 +69,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
         if {[lindex $entry 3] >= $north_strip} { lappend north [lindex $entry 2] } else { lappend south [lindex $entry 2] }
     }
-    set ordered [concat $south $north]
+    set ordered [concat $north $south]
 
     # The chain end takes over the loads of u_stage7's scan output
     set stage_pin [$last_stage findITerm "scan_out\[$chain\]"]

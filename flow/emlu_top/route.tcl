@@ -11,8 +11,8 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layers {M6 M7}
 
 # Global route
-# Over the partitions only M7 is open, less the chip's third, and the return path's 1,108 bits
-# take about a third of what is left. The strips and channels have all layers.
+# Over the partitions only M7 is open, less the chip's third. The strips and channels have all
+# layers, and the south strip carries the chain from u_stage3 to u_stage4.
 set_global_routing_layer_adjustment M2-M7 0.15
 global_route -congestion_report_file $build_dir/5_1_congestion.rpt -verbose
 

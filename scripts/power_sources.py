@@ -1,0 +1,56 @@
+#!/usr/bin/env python3
+"""Print the top's [power] feed points: where the chip's M8 straps cross our M7 straps in a DEF."""
+
+import argparse
+import re
+import sys
+
+
+def fail(message):
+    sys.exit(f"power_sources: {message}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file")
+    parser.add_argument("--rows", type=int, default=20, help="chip straps of each net over the unit's height")
+    args = parser.parse_args()
+
+    with open(args.def_file) as source:
+        text = source.read()
+
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    special = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
+    if not units or not die or not special:
+        fail(f"{args.def_file} lacks UNITS, DIEAREA or SPECIALNETS")
+    scale = float(units.group(1))
+    height = (int(die.group(4)) - int(die.group(2))) / scale
+
+    # Vertical M7 wires of each supply net, by their centre x
+    straps = {"VDD": set(), "VSS": set()}
+    for entry in special.group(1).split(";"):
+        name = re.match(r"\s*- (\S+)", entry)
+        if not name or name.group(1) not in straps:
+            continue
+        for width, x1, y1, x2, y2 in re.findall(
+                r"M7 (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (\*|-?\d+) (\*|-?\d+) \)", entry):
+            if x2 in ("*", x1) and y2 != "*" and abs(int(y2) - int(y1)) > 0.9 * height * scale:
+                straps[name.group(1)].add(int(x1) / scale)
+    if not straps["VDD"] or not straps["VSS"] or len(straps["VDD"]) != len(straps["VSS"]):
+        fail(f"found {len(straps['VDD'])} VDD and {len(straps['VSS'])} VSS straps on M7 over the whole height")
+
+    # One VDD strap of the chip every pitch, a quarter pitch up, and the VSS strap half a pitch above it
+    pitch = height / args.rows
+    print(f"# written by scripts/power_sources.py from {args.def_file}: "
+          f"{len(straps['VDD'])} M7 straps of each net, chip straps every {pitch:.3f} um")
+    for net, first in (("VDD", 0.25), ("VSS", 0.75)):
+        print(f"sources.{net} = [")
+        for x in sorted(straps[net]):
+            points = ", ".join(f'["M7", {x:.3f}, {(first + row) * pitch:.3f}]' for row in range(args.rows))
+            print(f"    {points},")
+        print("]")
+
+
+if __name__ == "__main__":
+    main()
