@@ -2,10 +2,11 @@ Project checks
 ==============
 
 The sign-off command judges most of the unit, from the testbench to DRC and
-LVS. Six short scripts of our own cover what it does not measure: unknown
+LVS. Seven short scripts of our own cover what it does not measure: unknown
 values after reset, the synchronization of the reset's assertion, the fixed
-latencies, scan shift, the layout targets of the specification and flat
-timing across the hierarchy. Each one ends with a line
+latencies, scan shift, the layout targets of the specification, flat timing
+across the hierarchy, and an estimate of the top's IR drop that stands in
+for the sign-off figure (see below). Each one ends with a line
 
 ::
 
@@ -27,6 +28,7 @@ Target                       Script                Checks                       
 ``check-scan``               ``scan_shift``        every chain shifts its pattern through   0 wrong bits
 ``check-targets``            ``design_targets``    SLVT share, channels, M7 tracks          35%, 12 um, two thirds
 ``check-flat-timing``        ``flat_timing``       flat setup, hold and skew, SS and FF     0 ps, 0 ps, 100 ps
+``check-ir-estimate``        ``ir_estimate``       top's drop to the partitions' pins       1.5% per rail
 ===========================  ====================  =======================================  ======================
 
 The simulations run in four states in the simulator, with the kit's cell
@@ -172,6 +174,30 @@ sessions of their own (``flat-timing-func``, ``flat-timing-shift``). Use
 ``make -k`` to see both when the first fails. The log holds the worst setup
 and hold path of each corner in full.
 
+Top IR estimate
+---------------
+
+The sign-off command's IR check loads each partition's whole power at one
+node of the partition's supply pins. The current then runs along those M6
+pins to the nearest M7 straps, which puts 10% of drop into a few microns of
+pin. On the earlier layout a tenfold cut of the M6 resistance took the
+figure from 10.6% to 2.4%, and a tenfold cut of M7 and V6 only to 6.9%. The
+check is listed as a tool item in ``signoff/pending``, and this estimate
+stands in for it.
+
+``scripts/ir_estimate`` spreads each partition's power (``power_mw`` of the
+partition's sign-off report) evenly over its area. Every M7 strap of the
+top's DEF that crosses a partition takes the current of the band halfway to
+its neighbours, or out to the partition's edge, and carries it to the chip's
+feed points of ``power.sources`` as a uniformly loaded wire fed at both
+ends. The drops of that strap, of the V6 cuts where it crosses an M6 pin,
+and of the M6 pin between two crossings (or beyond the outermost, fed from
+one end) are added, each at its worst place. Sheet and cut resistances are
+read from the kit's ``setRC.tcl`` and its technology LEF. The estimate
+leaves out the top's own cells, which the sign-off check already covers
+(under 1 mV), and the drop inside the partition, which the partition's run
+covers.
+
 Results
 -------
 
@@ -224,6 +250,7 @@ Check                        Bad input                                          
 ``check-targets``            top with ``u_stage7`` moved 10 um south                 14.05 um channel
 ``check-targets``            top with one M7 wire on a reserved track                1 track on the reserve
 ``check-flat-timing``        placed netlists without parasitics                      fails, as designed
+``check-ir-estimate``        the earlier layout's top, one strap pair in each band   2.20% on each rail
 ===========================  ======================================================  =========================
 
 A missing netlist or DEF, a missing simulator and a missing file of the flat

@@ -1,6 +1,7 @@
 # Project checks that the sign-off command does not make
 
 .PHONY: checks check-reset-x check-reset-assertion check-latency check-scan check-targets check-flat-timing targets-stage \
+    check-ir-estimate \
     targets-top flat-timing-func flat-timing-shift
 
 CHECK_DIR := $(BUILD)/checks
@@ -128,3 +129,13 @@ $(FLAT_RUNS): export FLAT_STAGE_SPEF := $(FLAT_STAGE_SPEF)
 $(FLAT_RUNS): flat-timing-%:
 	$(call run_pnr,scripts/flat_timing,$(FLAT_DIR)/$*.log,FLAT_MODE=$* FLAT_SDC=constraints/emlu_top_$*.sdc)
 	@grep -E '^(flat|CHECK)' $(FLAT_DIR)/$*.log
+
+# Static drop of the top's grid, each partition's current spread over its area
+IR_TOP_DEF ?= $(BUILD)/emlu_top/6_eco.def
+IR_STAGE_REPORT ?= $(BUILD)/signoff_stage/report.json
+
+check-ir-estimate:
+	@mkdir -p $(CHECK_DIR)
+	@scripts/ir_estimate --def $(IR_TOP_DEF) --lef $(STAGE_DIR)/emlu_stage.lef --config signoff/emlu_top.toml \
+	    --stage-report $(IR_STAGE_REPORT) --setrc $(PLATFORM_DIR)/setRC.tcl \
+	    --tech-lef $(KIT_LEF)/asap7_tech_1x_201209.lef | tee $(CHECK_DIR)/ir_estimate.log

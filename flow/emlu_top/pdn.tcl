@@ -8,20 +8,22 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails and straps
 # M1 and M2 rails run along the rows of the strips and the channel between the columns. Two
-# VDD and VSS pairs of M7 straps sit in each free band of the reservation, 3 um either side of
+# VDD and VSS pairs of M7 straps sit in each free band of the reservation, 5 um either side of
 # the period boundary, so that the straps cover the partitions and the strips alike and never
 # touch the chip's third. M7 may be at most 0.64 um wide, so the second pair halves the current
-# that each strap carries between the chip's feed points instead of a wider strap.
+# that each strap carries between the chip's feed points instead of a wider strap. The half
+# bands at the die's east and west edges get one pair each, which crosses the outer partitions'
+# supply pins.
 set strap_width 0.544
 set strap_spacing 0.512
-set strap_pairs [expr {$reserve_stripes - 1}]
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-foreach shift {-3.0 3.0} {
+foreach {shift first} {5.0 0 -5.0 1} {
     add_pdn_stripe -grid top -layer M7 -width $strap_width -spacing $strap_spacing -starts_with POWER \
-        -pitch $reserve_period -offset [expr {$reserve_period + $shift - ($strap_width + $strap_spacing) / 2}] \
-        -number_of_straps $strap_pairs
+        -pitch $reserve_period \
+        -offset [expr {$first * $reserve_period + $shift - ($strap_width + $strap_spacing) / 2}] \
+        -number_of_straps $reserve_stripes
 }
 add_pdn_connect -grid top -layers {M1 M2}
 # The stacks from the rails keep their V6 cuts 78 nm apart, as at the partitions below.
