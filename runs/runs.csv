@@ -23,3 +23,12 @@ route-band-stage,emlu_stage,route,+12.4,0,+5.1,296 (free tracks),0,,,trial: SRAM
 route-f-stage,emlu_stage,route,+56.3,0,+6.9,314 (free tracks),0,4462,31376,sign-off runs 4 (stale pending rows) and 5: PASS; register skew 52.5 ps
 route-g-stage,emlu_stage,route,+49.3,0,+5.7,313 (free tracks),0,,,trial: SRAM feeds below the root and the tree evened again; OpenROAD extraction; not signed off
 signoff-4-top,emlu_top,sign-off,+36.6,0,-11.9,,16 (routing),7368,53759,chains through the partitions first; all groups but the deck: FAIL (slack hold on SI); open routing ir
+signoff-whole-3be6649-top,emlu_top,sign-off (whole with deck),+36.6,0,-11.9,,16 (routing); 4171 M4.W.3 (deck),7368,,earlier layout; verdict FAIL on a stale pending row; open: slack routing ir drc (signoff/reports/emlu_top_3be6649.txt)
+upright-a-stage,emlu_stage,route,+47.3,0,+11.3,,0,,,upright SRAMs; M5 chain pins at 0.144 um; flow figures
+upright-c-stage,emlu_stage,sign-off,+18.5,0,,,0,,,chain pins on M5 and M3; FAIL clocks (slew 73.1 ps at TT) and record
+upright-d-stage,emlu_stage,sign-off,+88.5,0,+3.1,,0,3945,24881,SIGNOFF PASS; bands dropped before the tree; IR 0.54%; power 57.0 mW; utilization 45.2%
+two-column-1-top,emlu_top,route,,,,,1384,,,first two-column floorplan; markers at partition chain pins
+two-column-2-top,emlu_top,route,,,,11 edges,494,,,M3/M5 pins; return registers every other row; 51.3 um south strip
+two-column-3-top,emlu_top,route,+41.4,0,-35.8,227 edges,91,,,slot register above u_stage0; M2-M6 free at partition edges; flow figures at global route
+two-column-4-top,emlu_top,eco,+70.4,0,+8.5,,68,,,no rows in channels; 130 um north strip; partition run d; routed ECO stage
+two-column-5-top,emlu_top,eco,+60.7,0,+6.1,,77,,,two strap pairs a band; flow figures; sign-off run follows
