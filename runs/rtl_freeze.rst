@@ -32,3 +32,21 @@ clock gate of each partition is enabled straight from ``in_valid``, and the
 boundary budget is split to give that gate the time its early clock takes.
 The chip-level scan order puts the top's flops after ``u_stage7``, so the
 partitions' scan pins keep the RTL's connections.
+
+Changes after the freeze
+------------------------
+
+=========  ===============================================  ==========================
+Commit     Change                                           Reason
+=========  ===============================================  ==========================
+0a2c855    Two plain flops follow the reset synchronizer,   design review S2: the
+           and every reset is taken from the second. The    synchronizer's raw output
+           port gates on ``parser_ready`` and               fed nine registers
+           ``result_valid`` that used the raw output are    (``make
+           removed, so both ports now fall right after the  check-reset-assertion``
+           fourth edge (interface, Reset section).          on the old netlist)
+=========  ===============================================  ==========================
+
+After this change the bench has twelve runs and all pass; coverage and the
+mutants were run again by CI on the new RTL (``ci-function-top``,
+``ci-function-stage``), with the same two survivors.

@@ -8,9 +8,11 @@ set corner [string tolower $corners]
 
 # Parasitics
 # ASAP7 has one set of extraction rules, so each corner's SPEF is a copy of
-# the routed one under the corner's name.
+# the routed one under the corner's name. The copy keeps the source's date,
+# which would leave make rebuilding the views each time, so it is dated now.
 set spef $build_dir/emlu_stage_[string toupper $corner].spef
 file copy -force $build_dir/5_route.spef $spef
+file mtime $spef [clock seconds]
 read_spef $spef
 
 # Constraints without the input drivers
