@@ -25,15 +25,15 @@ SDC                    one file per mode (``func``, ``shift``)
 Pins and edges
 --------------
 
-==================================  ====================================
-Pins                                Edge and layer
-==================================  ====================================
-``parser_*``                        west edge of the north strip, M4 and M6
-``result_*``                        east edge of the north strip, M4 and M6
-``clk``                             west edge, mid-height, between
-                                    ``u_stage3`` and ``u_stage4``
-``rst_n``, ``scan_*``               west edge of the north strip
-==================================  ====================================
+======================================  ========================================
+Pins                                    Edge and layer
+======================================  ========================================
+``parser_*``                            west edge of the north strip, M4 and M6
+``result_*``                            east edge of the north strip, M4 and M6
+``clk``, ``scan_clk``, ``scan_en``,     west edge, mid-height, in the channel
+``scan_mode``                           between ``u_stage1`` and ``u_stage2``
+``rst_n``, ``scan_in``, ``scan_out``    west edge of the north strip
+======================================  ========================================
 
 The ECO revision moves ``result_valid`` and ``result_vector`` to the east half
 of the north edge, for an action engine placed north of the unit. Both
@@ -43,8 +43,7 @@ Timing at the ports
 -------------------
 
 Every input goes straight into a register beside its pin and every output
-comes from a register, except ``parser_ready`` and ``result_valid``, which
-pass one gate that the reset drives. The port budgets count from the mean
+comes from a register, ``parser_ready`` and ``result_valid`` included. The port budgets count from the mean
 clock arrival at the port registers.
 
 ======================  =================  =================
@@ -71,7 +70,7 @@ Test
 ----
 
 In shift mode (``scan_mode`` = 1, ``scan_en`` = 1) ``scan_clk`` at 100 MHz
-clocks every flop except the two reset synchronizer flops. There are eight
+clocks every flop except the two flops of the reset synchronizer. There are eight
 chains from ``scan_in[c]`` to ``scan_out[c]``. Each chain runs through chain
 ``c`` of ``u_stage0`` to ``u_stage7`` in order and then through the top's own
-flops. Every clock gate is open in shift mode through its test enable.
+flops, and leaves through an AND gate that ``scan_mode`` opens. Every clock gate is open in shift mode through its test enable.
