@@ -69,7 +69,7 @@ it. Findings from our own work are added at the end.
        north strip on M4 alone.
      - moderate
      - North strip of 96 um, result pins on M4 and M6. Since S1 the outline
-       is 355.97 x 697.41 um.
+       is 355.97 x 741.69 um with a 129.6 um north strip.
      - top pin placement and the floorplan check in CI
    * - R8
      - M6 runs east-west, so north-south vector bits can cross the bank block

@@ -142,16 +142,18 @@ eighth of the edge, above the slice of flops that its chain takes.
 Top
 ~~~
 
-The unit is 355.97 x 697.41 um, about 2:1. The partitions stand in two
+The unit is 355.97 x 741.69 um, about 2:1. The partitions stand in two
 columns of four with an 8.64 um channel between the columns and 3.02 um
-margins at the sides. From north to south the unit holds a 96 um strip for
-the top's own logic, four rows of partitions with three channels of 4.05 um,
-and a 40.5 um strip at the south::
+margins at the sides. From north to south the unit holds a 129.6 um strip
+for the top's own logic, four rows of partitions with three channels of
+4.05 um, and a 51.3 um strip at the south::
 
-    96.12 + 4 x 137.16 + 3 x 4.05 + 40.5 = 697.41 um
+    129.6 + 4 x 137.16 + 3 x 4.05 + 51.3 = 741.69 um
 
-The north strip is set by the result pins. 1,089 pins on the 96 um of east
-edge beside the strip fit on M4 and M6 together (2,000 M4 slots at 0.048 um
+The north strip holds nearly all of the top's cells. With 96 um the cells
+took 77.5% of the rows and the routing congested where the return path turns
+west; with 129.6 um they take 73.3% after routing. The result pins need at least
+96 um of east edge: 1,089 pins fit on M4 and M6 together (2,000 M4 slots at 0.048 um
 and 1,500 M6 slots at 0.064 um, less the supply straps), where M4 alone would
 not. The south strip carries the chain from ``u_stage3`` across to
 ``u_stage4``: every one of the 1,108 bits moves east by 179.28 um, so all of

@@ -30,8 +30,8 @@ set stage_height [microns [$stage_master getHeight]]
 # stay on the top's tracks. Each partition takes a slot of whole rows that leaves at least 4 um
 # of channel (15 rows, 4.05 um). The south strip (190 rows, 51.3 um) carries the 1,108 chain
 # bits from u_stage3 across to u_stage4 on M2, M4 and M6. The north strip holds nearly all of
-# the top's cells: 480 rows (129.6 um) keep them near 60% of the rows and give the 1,089 result
-# pins more than the 96 um of east edge that they need on M4 and M6.
+# the top's cells: 480 rows (129.6 um) give them room to spread out where the return path turns
+# west, and the 1,089 result pins more than the 96 um of east edge that they need on M4 and M6.
 set side_margin 3.024
 set column_gap 8.64
 set stage_count 8
