@@ -7,6 +7,24 @@ import sys
 import klayout.db as db
 
 
+def lef_sizes(paths, names):
+    """SIZE of each named macro in the LEF files, in microns."""
+    sizes = {}
+    for path in paths:
+        macro = None
+        with open(path) as source:
+            for line in source:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif macro in names and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
+                    sizes[macro] = (float(words[1]), float(words[3]))
+    missing = [name for name in names if name not in sizes]
+    if missing:
+        sys.exit(f"no SIZE in the LEF files for {', '.join(missing)}")
+    return sizes
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -79,6 +97,24 @@ def main():
     for name in blocks:
         if name not in used:
             sys.exit(f"block {name} is not placed in {args.def_file}")
+
+    # The DEF reader puts a block's origin at the DEF location whatever its
+    # orientation, so a mirrored or turned block would cover the wrong place.
+    # Each block instance is moved until its LEF outline starts at that
+    # location, as the DEF means.
+    sizes = lef_sizes(args.lef, blocks)
+    moved = 0
+    for instance in list(top.each_inst()):
+        name = instance.cell.name
+        if name not in sizes:
+            continue
+        width, height = sizes[name]
+        outline = db.Box(0, 0, round(width / layout.dbu), round(height / layout.dbu)).transformed(instance.trans)
+        shift = instance.trans.disp - outline.p1
+        if shift.x or shift.y:
+            instance.transform(db.Trans(shift))
+            moved += 1
+    print(f"{moved} block instances moved to their DEF outlines")
 
     # The top's pin shapes are drawn in metal too, as the blocks' are.
     pins = 0
