@@ -10,7 +10,9 @@ BUILD := build
 STAMPS := $(BUILD)/stamps
 
 # Threads
-LAYOUT_THREADS ?= 6
+# The partition's layout steps repeat exactly only at a fixed thread count, and
+# its signed-off database was made with eight.
+LAYOUT_THREADS ?= 8
 SYNTH_THREADS ?= 2
 
 # Kit
