@@ -201,38 +201,48 @@ covers.
 Results
 -------
 
-These are the figures of the runs so far. The top's netlist and DEF were a
-placed snapshot of ``build/emlu_top``, and the partition was placed.
+These are the figures on the layouts of commit ``262dc35``: the routed
+partition (``build/emlu_stage/5_route.v``, or its placed DEF for the
+targets) and the top's routed ECO database (``6_eco``).
 
-============================================  ======================  ============  =======
-Run                                           Figure                  Limit         Verdict
-============================================  ======================  ============  =======
-reset, RTL                                    0 unknown cycles        0             PASS
-reset, partition netlist in the top RTL       76 unknown cycles       0             FAIL
-reset, top and partition netlists             76 unknown cycles       0             FAIL
-latency, RTL                                  6, 51, 2 cycles         7, 62, 4      PASS
-latency, placed partition netlist             6, 51, 2 cycles         7, 62, 4      PASS
-scan shift, placed partition (877 flops)      0 wrong bits            0             PASS
-scan shift, placed top (7,919 flops a chain)  0 wrong bits            0             PASS
-targets, placed partition                     SLVT 0.5%               35%           PASS
-targets, placed top                           SLVT 0.0%, 4.05 um      35%, 12 um    PASS
-flat timing, routed                           not run yet             --            --
-============================================  ======================  ============  =======
+==============================================  ===========================  ================  =======
+Run                                             Figure                       Limit             Verdict
+==============================================  ===========================  ================  =======
+reset, RTL                                      0 unknown cycles             0                 PASS
+reset, routed partition netlist in the top RTL  0 unknown cycles             0                 PASS
+reset assertion, synthesized top                0 unsynchronized loads       0                 PASS
+latency, routed partition netlist               6, 51, 2 cycles              7, 62, 4          PASS
+scan shift, routed partition and top            0 wrong bits in 8 chains     0                 PASS
+                                                of 7,869 to 7,919 flops
+targets, placed partition                       SLVT 0.2%                    35%               PASS
+targets, routed top                             SLVT 0.0%, widest channel    35%, 12 um,       PASS
+                                                8.64 um, M7 signal wires on  3,708 tracks
+                                                2,524 tracks
+IR estimate, routed top                         0.71% on each rail           1.5%              PASS
+flat timing, routed, each mode                  setup +13.1 ps, hold         0, 0, 100 ps      FAIL
+                                                -19.8 ps, skew 323.8 ps
+==============================================  ===========================  ================  =======
 
-The reset check fails on every netlist. ``scan_out`` is unknown for 76 cycles
-from the assertion of ``rst_n``, because each chain ends at an
-``out_vector`` flop of ``u_stage7``. That is a data register with no reset,
-which loads only when the first slot passes. The RTL ties ``scan_out`` low,
-so the RTL run cannot see this. Either the top gates ``scan_out`` with
-``scan_mode`` or every chain ends at a flop that is reset.
+Flat timing fails on the skew across the hierarchy. The clock arrival at
+the registers spreads over 260.9 ps at SS and 137.2 ps at FF, and the worst
+pair joined by a path is 323.8 ps apart at SS. The top's registers were
+balanced against the middle of the partition's clock tree as its timing
+view gives it (158.9 ps at SS), which is earlier than the partition's
+registers in the flat netlist. Every partition boundary meets hold (at
+least +16.1 ps, into ``u_stage0`` at FF). The one hold miss, -19.8 ps at
+FF, is at the top's result outputs: flat, the port budget counts from the
+mean arrival of all registers, which the partitions' registers dominate
+(the reference register is in ``u_stage7``, 89 ps after the top's output
+register at FF), while the top's own sign-off counts from the top's
+registers. Until the script set ``clock_tree_built`` before reading the
+SDC, it timed the ports from an ideal clock and reported over -600 ps at the
+ports and at ``u_stage0``'s scan inputs; that was the unexplained figure of
+the earlier layout.
 
-The partition's utilization is 41.4% against the planned 48%. The top's
-reserve is 1,802 of its 5,407 M7 tracks, a third rounded down, which leaves
-3,605 tracks free, one more than two thirds rounded down. The M7 use was
-measured only on copies of the placed top DEF with a few wires written in.
-Flat timing ran only on placed netlists without a clock tree or parasitics,
-where it fails as expected, and it read the SPEF path only from a small
-hand-made file.
+The top's reserve is 1,854 of its 5,562 M7 tracks, a third rounded up, and
+none of the top's wires uses it. The partition's utilization in the
+targets check is 43.6% of its core on the placed DEF; its sign-off run, on
+the routed layout with SRAMs counted, gives 45.2%, against the planned 48%.
 
 Seen to fail
 ------------
