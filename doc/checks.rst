@@ -181,9 +181,10 @@ The sign-off command's IR check loads each partition's whole power at one
 node of the partition's supply pins. The current then runs along those M6
 pins to the nearest M7 straps, which puts 10% of drop into a few microns of
 pin. On the earlier layout a tenfold cut of the M6 resistance took the
-figure from 10.6% to 2.4%, and a tenfold cut of M7 and V6 only to 6.9%. The
-check is listed as a tool item in ``signoff/pending``, and this estimate
-stands in for it.
+figure from 10.6% to 2.4%, and a tenfold cut of M7 and V6 only to 6.9%. For
+the drop from the chip's feed points down to the partitions' pins this
+estimate stands in for the sign-off figure; the sign-off check still judges
+the top's own cells and rails.
 
 ``scripts/ir_estimate`` spreads each partition's power (``power_mw`` of the
 partition's sign-off report) evenly over its area. Every M7 strap of the

@@ -103,3 +103,54 @@ each rail, against 1.5%, mostly on M7 between the chip's feed points and on
 the outer partitions' M6 pins, which the nearest strap crossed 13 um from
 their ends. Two pairs in each band and one at each die edge brought it to
 0.71%.
+
+Sign-off of the two-column top
+------------------------------
+
+The whole run of the top (``signoff run signoff/emlu_top.toml -j 10
+--record``) on run 5, with the partition's signed-off views, passed
+slack (42 of 42 items: setup and hold in both modes at SS, TT and FF),
+clocks, electrical, equivalence, crossings, the bench, coverage, mutants,
+the grid and placement. The first attempt stopped at LVS::
+
+    fail gds/cells: 8 cells differ between the GDS and the database: u_stage4 (emlu_stage) is not at its place in the GDS, ...
+
+The GDS merge had drawn the four mirrored partitions one partition height
+too far south, since KLayout's DEF reader puts a block's origin at the DEF
+location whatever its orientation. The merge now moves each block to its
+DEF outline, and the second attempt found the cells in place.
+
+What stayed open:
+
+===========  =================================================================
+Check        Figure
+===========  =================================================================
+lvs          19 shorts, among the routing markers at partition chain pins
+drc          8 markers in 4 classes beyond a stock block's (M6.AUX.3, M6.S.1,
+             V5.S.1-2-3, V6.S.1-2-3), at the same pins
+ir           8.91% on VDD and 8.70% on VSS at the clock taps in the rows
+             between the columns; 3.3% at the partitions' terminals
+===========  =================================================================
+
+The IR figure has two causes. The strap pairs of run 5 stand 5 um from each
+period boundary, so the pairs nearest the middle of the unit (VDD at 172.46
+and 182.46 um) miss the rows between the columns (174.74 to 181.22 um).
+Those rows' rails are fed only from the strips at their ends, 600 um away,
+and the clock taps there drop 62.3 mV. That is a fault of this layout: a
+strap pair over those rows cures it, and it was found too late for another
+whole run. At the partitions' terminals the check loads each partition's
+whole power at one node of its M6 pins; the figure fell from 10.6% on the
+earlier layout to 3.3% with the second strap pair, and the estimate of the
+top's grid (``make check-ir-estimate``) gives 0.71%.
+
+Flat timing on both routed netlists with each level's sign-off SPEF meets
+hold at every partition boundary (at least +16.1 ps into ``u_stage0`` at
+FF) and setup (+13.1 ps at SS). It misses the skew across the hierarchy:
+the registers' clock arrival spreads over 260.9 ps at SS and 137.2 ps at
+FF, and the worst pair of registers joined by a path is 323.8 ps apart at
+SS. The top's registers were balanced against the middle of the partition's
+clock tree as its timing view gives it (158.9 ps at SS), which is earlier
+than the partition's registers in the flat netlist. A -19.8 ps hold at the
+result outputs comes from the port budget, which flat counts from the mean
+arrival of all registers (a register in ``u_stage7``) and the top's own
+run from the top's registers.
