@@ -32,3 +32,4 @@ two-column-2-top,emlu_top,route,,,,11 edges,494,,,M3/M5 pins; return registers e
 two-column-3-top,emlu_top,route,+41.4,0,-35.8,227 edges,91,,,slot register above u_stage0; M2-M6 free at partition edges; flow figures at global route
 two-column-4-top,emlu_top,eco,+70.4,0,+8.5,,68,,,no rows in channels; 130 um north strip; partition run d; routed ECO stage
 two-column-5-top,emlu_top,eco,+60.7,0,+6.1,,77,,,two strap pairs a band; flow figures; sign-off run follows
+signoff-two-column-top,emlu_top,sign-off (whole with deck),+56.1,0,+13.1,,92 routing; 8 deck; 19 LVS shorts,5885,,SIGNOFF FAIL (lvs not pending at the run's start); open routing ir (8.91% at the rows between the columns) drc; levels and slack pass; power 476.0 mW

@@ -11,60 +11,73 @@ under a top (`emlu_top`).
 
 ![Top level after routing](doc/images/emlu_top_routed.png)
 
-The picture shows the routed top (run `signoff-4-top`): the 96 um north strip
-with the top's logic, the eight partitions from `u_stage0` (north) to
-`u_stage7` (south), and the M7 stripes kept free for the chip. The routed
-partition is in `doc/images/emlu_stage_routed.png`.
+The picture (drawn by `scripts/layout_picture.tcl` from the routed ECO
+database of run `two-column-5-top`) shows the 130 um north strip with the top's
+logic, the two columns of partitions (`u_stage0` to `u_stage3` running
+south on the west, `u_stage4` to `u_stage7` running north on the east), the
+south strip where the chain turns, and the M7 stripes kept free for the
+chip. The routed partition is in `doc/images/emlu_stage_routed.png`.
 
 ## Status
 
 The design is **not signed off**.
 
 - The stage partition `emlu_stage` is closed: its whole sign-off run ends
-  SIGNOFF PASS (run `route-f-stage`, commit `229597a`). This rests on one
-  assumption about the memory view: the turned SRAMs use a run-time copy of
-  the kit's abstract whose M4 obstruction stops 0.24 um short of the pin
-  edge (see `runs/emlu_stage_backend.rst`). The real memory views must
-  provide such a band.
-- The top `emlu_top` is routed with its GDS, and every check but the deck has
-  run on it (run `signoff-4-top`): SIGNOFF FAIL on hold (-11.9 ps on 15
-  scan-input endpoints), with routing (16 M5 markers at the partitions' pins)
-  and IR drop (10.6% against 1.5%) open. The deck was not run whole, since it
-  takes about seven hours at the top.
-- The flat-timing script fails at the top-to-`u_stage0` boundary with figures
-  that the top's own sign-off does not show, and is not yet explained.
-- The RTL is frozen at commit `2092eb5` (`runs/rtl_freeze.rst`).
+  SIGNOFF PASS (run `upright-d-stage`), with its five SRAMs upright and the
+  kit's own SRAM views.
+- The top `emlu_top` (two columns of partitions) is routed with its GDS, and
+  its whole sign-off run with the deck (run `signoff-two-column-top`) ends
+  SIGNOFF FAIL. Setup and hold pass at every corner in both modes, as do
+  clocks, equivalence, crossings, the bench and the partition's level check.
+  Open: 92 routing markers at the partitions' chain pins, with 19 LVS shorts
+  and 8 deck markers among them; IR drop of 8.91% at the rows between the
+  columns, which no M7 strap of this layout crosses (the cure is a strap
+  pair over them), and 3.3% at the partitions' terminals under the check's
+  one-node load of each partition.
+- Flat timing of the whole unit meets setup and hold at every partition
+  boundary but not the 100 ps skew across the hierarchy (260.9 ps of spread
+  at SS).
+- The RTL was frozen at commit `2092eb5`; one change followed, for design
+  review S2 (`runs/rtl_freeze.rst`).
 - The ECO revision (result bus on the north edge, tighter port budgets) has
   not been started.
 
-Every open item stands in `signoff/pending` with its figure.
+Every open item stands in `signoff/pending` with its figure. The sign-off IR
+check loads each partition's whole power at one node of its supply pins,
+which overstates the drop at the partitions' terminals; `make
+check-ir-estimate` gives the drop of the top's grid down to those pins with
+the current spread over each partition (`doc/checks.rst`).
 
 ## Targets and results
 
 Figures come from the runs named in the last column, recorded in
-`runs/runs.csv` and `runs/*.rst`. The partition's come from commit `229597a`,
-the top's from commit `682666f` with the partition's signed-off views.
+`runs/runs.csv` and `runs/*.rst`: the partition's whole sign-off run, the
+top's whole sign-off run with the partition's views, and the project's own
+checks on both routed netlists. The layouts were made by the flow scripts of
+commit `52786dd` (the top's floorplan script has changed in a comment since)
+and the top's GDS by the merge of commit `613fb64`; the own checks ran at
+commit `60b353e`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clock, SS, partition | 943 ps | setup +56.3 ps, hold +6.9 ps (sign-off) | route-f-stage |
-| clock, SS, top | 943 ps | setup +36.6 ps, hold -11.9 ps (sign-off, partitions by their views) | signoff-4-top |
+| clock, SS, partition | 943 ps | setup +88.5 ps, hold +3.1 ps (sign-off) | upright-d-stage |
+| clock, SS, top | 943 ps | setup +56.1 ps, hold +13.1 ps (sign-off, partitions by their views) | signoff-two-column-top |
 | throughput | at least 0.98 passes per cycle | 1.00 | bench `test=workload` |
-| partition cells | estimate 26,000; synthesized at most 78,000 | 16,006 synthesized, 31,376 placed | route-f-stage |
-| top cells | estimate 16,000; synthesized at most 48,000 | 15,475 synthesized, 53,759 placed | signoff-4-top |
-| partition utilization | 48% | 45.4% | route-f-stage |
-| SLVT share | at most 35% | 0.5% partition, 0.0% top (placed) | `make check-targets` |
-| channels | at most 12 um | 4.05 um | `make check-targets` |
-| M7 kept for the chip | a third of the tracks | 1,802 of 5,407 blocked | `make check-targets` |
-| skew, partition alone | part of the 100 ps | 52.5 ps | route-f-stage |
-| skew across the hierarchy | at most 100 ps | 88.3 ps by the top's sign-off; 408 ps by the flat-timing script (unexplained) | signoff-4-top, `make check-flat-timing` |
-| port-register skew, top | 5% or 30 ps | 14.8 ps | signoff-4-top |
-| static IR drop | 1.5% partition, 1.5% top | 1.25% partition; 10.6% top | route-f-stage, signoff-4-top |
-| power (workload) | stated SRAM power included | 59.7 mW partition; 498.8 mW unit | route-f-stage, signoff-4-top |
+| partition cells | estimate 26,000; synthesized at most 52,000 | 16,006 synthesized, 24,881 placed | upright-d-stage |
+| top cells | estimate 16,000; synthesized at most 32,000 | 15,485 synthesized, 49,440 placed | signoff-two-column-top |
+| partition utilization | 48% | 45.2% | upright-d-stage |
+| SLVT share | at most 35% | 0.2% partition, 0.0% top | `make check-targets` |
+| channels | at most 12 um | 4.05 um between rows, 8.64 um between columns | `make check-targets` |
+| M7 kept for the chip | a third of the tracks | 1,854 of 5,562 blocked; top's wires on 2,524 of the 3,708 left | `make check-targets` |
+| skew across the hierarchy | at most 100 ps | 260.9 ps spread at SS, 323.8 ps between joined registers (missed) | `make check-flat-timing` |
+| port-register skew, top | 5% or 30 ps | 12.2 ps | signoff-two-column-top |
+| static IR drop | 1.5% partition, 1.5% top | 0.54% partition; top 8.91% at the rows between the columns (missed), 3.3% at the partitions' terminals, 0.71% by the estimate of the grid | upright-d-stage, signoff-two-column-top, `make check-ir-estimate` |
+| power (workload) | stated SRAM power included | 57.0 mW partition; 476.0 mW unit | upright-d-stage, signoff-two-column-top |
 | latency | 7 per partition, 62 per pass, 4 return | 6, 51, 2 cycles | `make check-latency` |
+| reset assertion | synchronized before any register | 0 unsynchronized loads | `make check-reset-assertion` |
+| scan shift | every chain | 8 chains of 7,869 to 7,919 flops, 0 wrong bits | `make check-scan` |
 | coverage | 90% lines and branches | 100%, 100% | CI |
 | mutants | 85% of 30, 70% of 20 | top 100%, 95%; partition 96.7%, 100% | CI |
-| port budgets | 360 ps in, 380 ps out | met: `parser_ready` and `result_valid` +177 and +176 ps | signoff-2-top |
 
 ## Build and test
 
@@ -72,14 +85,15 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks and the mutants
-on both levels, the partition's flow through placement with its layout
-checks, the equivalence proof of the placed partition netlist against the
-RTL, the early sign-off runs of both levels and the floorplan check. `make`
-alone builds the partition to its routed views. `make signoff`
-rebuilds every level from a clean checkout to GDS, runs the sign-off command
-at each level and then the project's own checks (outside CI; the top's deck
-alone takes about seven hours). `make model` runs the protocol models.
+It runs the sign-off command's lock, design and bench checks, coverage and
+the mutants on both levels, the partition's flow through placement with its
+layout checks, the equivalence proof of the placed partition netlist against
+the RTL, the early sign-off runs of both levels and the floorplan check. It
+took about 15 minutes in a fresh clone. `make` alone builds the partition to
+its routed views. `make signoff` rebuilds every level from a clean checkout
+to GDS, runs the sign-off command at each level and then the project's own
+checks (outside CI; the top's whole run took about two hours and twenty
+minutes on ten cores). `make model` runs the protocol models.
 
 The project needs the sign-off command `signoff`, OpenROAD, KLayout,
 Verilator and the ASAP7 platform of OpenROAD-flow-scripts, as installed on
