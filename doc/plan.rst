@@ -243,5 +243,8 @@ at 3 mW, 184 mW in all. Partitions carry M1 and M2 rails and M5 and M6 straps
 with their supply pins on M6. The top adds M7 straps that join the partitions'
 M6 pins and are fed at the chip's grid points, which the top's sign-off
 configuration names as sources. M7 may be at most 0.64 um wide, so each free
-band of the reservation holds two VDD and VSS pairs of 0.544 um straps. The 3% drop limit per rail is split into 1.5%
+band of the reservation holds two VDD and VSS pairs of 0.544 um straps. The
+rows between the columns, which hold the clock trunk, need a pair of their
+own over them; the layout of this revision has none there, and its rails
+drop 8.9% at the clock taps. The 3% drop limit per rail is split into 1.5%
 in a partition and 1.5% at the top, since the two drops add.
