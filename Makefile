@@ -93,6 +93,11 @@ $(eval $(call content_stamp,emlu_stage.equiv,$(STAGE_RTL) $(RTL_INC)/emlu_defs.v
 $(eval $(call content_stamp,emlu_stage.views,$(STAGE_DIR)/5_route.odb $(STAGE_DIR)/5_route.spef $(STAGE_SDC) \
     $(STAGE_FLOW) flow/emlu_stage/views.tcl,$(PNR_VERSION)))
 
+# A top target exports the top's libraries to its prerequisites, the
+# partition's synthesis and proof among them, so these name their own.
+$(STAGE_DIR)/1_synth.v $(STAGE_DIR)/equiv/pass: MACRO_LIBERTY := $(STAGE_MACRO_LIBERTY)
+$(STAGE_DIR)/1_synth.v $(STAGE_DIR)/equiv/pass: SYNTH_THREADS := 2
+
 $(STAGE_DIR)/1_synth.v: $(STAMPS)/emlu_stage.synth.md5
 	$(call run_synth,emlu_stage,$(STAGE_RTL),$(STAGE_SDC),$@,)
 
