@@ -204,7 +204,7 @@ Results
 
 These are the figures on the layouts of commit ``262dc35``: the routed
 partition (``build/emlu_stage/5_route.v``, or its placed DEF for the
-targets) and the top's routed ECO database (``6_eco``).
+targets) and the top's routed repair database (``6_repair``).
 
 ==============================================  ===========================  ================  =======
 Run                                             Figure                       Limit             Verdict

@@ -113,7 +113,7 @@ targets-top:
 # The final netlists of both levels and the parasitics that each level's
 # sign-off run extracted, the partition's read into each of its eight
 # places. One session for each mode.
-FLAT_TOP_NETLIST ?= $(BUILD)/emlu_top/6_eco.v
+FLAT_TOP_NETLIST ?= $(BUILD)/emlu_top/6_repair.v
 FLAT_STAGE_NETLIST ?= $(STAGE_DIR)/5_route.v
 FLAT_TOP_SPEF ?= $(BUILD)/signoff_top/parasitics/SS.spef
 FLAT_STAGE_SPEF ?= $(BUILD)/signoff_stage/parasitics/SS.spef
@@ -131,7 +131,7 @@ $(FLAT_RUNS): flat-timing-%:
 	@grep -E '^(flat|CHECK)' $(FLAT_DIR)/$*.log
 
 # Static drop of the top's grid, each partition's current spread over its area
-IR_TOP_DEF ?= $(BUILD)/emlu_top/6_eco.def
+IR_TOP_DEF ?= $(BUILD)/emlu_top/6_repair.def
 IR_STAGE_REPORT ?= $(BUILD)/signoff_stage/report.json
 
 check-ir-estimate:

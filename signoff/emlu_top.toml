@@ -4,7 +4,7 @@ design = "design.json"
 
 [files]
 synth = "build/emlu_top/1_synth.v"
-def = "build/emlu_top/6_eco.def"
+def = "build/emlu_top/6_repair.def"
 gds = "build/emlu_top/emlu_top.gds"
 
 [[mode]]

@@ -1,7 +1,7 @@
 # Top level: synthesis with the partition as a black box, floorplan, placement, clock tree,
-# routing, the routed ECO and GDS
+# routing, the routed repair and GDS
 
-.PHONY: synth-top floorplan-top place-top cts-top route-top eco-top gds-top picture-top early-top signoff-top \
+.PHONY: synth-top floorplan-top place-top cts-top route-top repair-top gds-top picture-top early-top signoff-top \
     clean-top
 
 TOP_DIR := $(BUILD)/emlu_top
@@ -65,29 +65,29 @@ $(TOP_DIR)/4_cts.odb $(TOP_DIR)/4_cts.def &: $(STAMPS)/emlu_top.cts.md5
 $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.def $(TOP_DIR)/5_route.v &: $(STAMPS)/emlu_top.route.md5
 	$(call run_pnr,flow/emlu_top/route.tcl,$(TOP_DIR)/logs/5_route.log,FLOW_CORNERS='$(TOP_REPAIR_CORNERS)')
 
-# Routed ECO: repair on extracted wires and a new route for the nets with markers
-$(eval $(call content_stamp,emlu_top.eco,$(TOP_DIR)/5_route.odb $(TOP_DIR)/5_2_route_drc.rpt $(TOP_SDC) \
-    $(TOP_FLOW) $(TOP_CORNER_VIEWS) flow/emlu_top/eco.tcl tools/hooks/routed_repair.tcl,$(PNR_VERSION) \
+# Routed repair: on extracted wires and a new route for the nets with markers
+$(eval $(call content_stamp,emlu_top.repair,$(TOP_DIR)/5_route.odb $(TOP_DIR)/5_2_route_drc.rpt $(TOP_SDC) \
+    $(TOP_FLOW) $(TOP_CORNER_VIEWS) flow/emlu_top/repair.tcl tools/hooks/routed_repair.tcl,$(PNR_VERSION) \
     $(TOP_REPAIR_CORNERS) $(LIBERTY_FF)))
 
-$(TOP_DIR)/6_eco.odb $(TOP_DIR)/6_eco.def $(TOP_DIR)/6_eco.v &: $(STAMPS)/emlu_top.eco.md5
-	$(call run_pnr,flow/emlu_top/eco.tcl,$(TOP_DIR)/logs/6_eco.log,FLOW_CORNERS='$(TOP_REPAIR_CORNERS)')
+$(TOP_DIR)/6_repair.odb $(TOP_DIR)/6_repair.def $(TOP_DIR)/6_repair.v &: $(STAMPS)/emlu_top.repair.md5
+	$(call run_pnr,flow/emlu_top/repair.tcl,$(TOP_DIR)/logs/6_repair.log,FLOW_CORNERS='$(TOP_REPAIR_CORNERS)')
 
 # GDS
 # The top's cells come from the kit's libraries and each partition from its own routed GDS.
 TOP_GDS := $(TOP_DIR)/emlu_top.gds
 TOP_CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-$(eval $(call content_stamp,emlu_top.gds,$(TOP_DIR)/6_eco.def $(STAGE_DIR)/emlu_stage.gds \
+$(eval $(call content_stamp,emlu_top.gds,$(TOP_DIR)/6_repair.def $(STAGE_DIR)/emlu_stage.gds \
     scripts/merge_top_gds.py,$(TOP_LEF_FILES) $(TOP_CELL_GDS)))
 
 $(TOP_GDS): $(STAMPS)/emlu_top.gds.md5
-	@echo "gds: $(TOP_DIR)/6_eco.def -> $@"
-	@python3 scripts/merge_top_gds.py --def $(TOP_DIR)/6_eco.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	@echo "gds: $(TOP_DIR)/6_repair.def -> $@"
+	@python3 scripts/merge_top_gds.py --def $(TOP_DIR)/6_repair.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --lef $(TOP_LEF_FILES) --gds $(TOP_CELL_GDS) --block $(STAGE_DIR)/emlu_stage.gds --out $@ \
 	    > $(TOP_DIR)/logs/gds.log 2>&1 || { tail -20 $(TOP_DIR)/logs/gds.log; exit 1; }
 
 # Picture of the routed top
-$(TOP_DIR)/final.png: $(TOP_DIR)/6_eco.def scripts/layout_picture.tcl
+$(TOP_DIR)/final.png: $(TOP_DIR)/6_repair.def scripts/layout_picture.tcl
 	@PICTURE_LEFS='$(TOP_LEF_FILES)' PICTURE_DEF=$< PICTURE_RESOLUTION=0.5 PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -exit scripts/layout_picture.tcl > $(TOP_DIR)/logs/final_png.log 2>&1 \
 	    || { tail -5 $(TOP_DIR)/logs/final_png.log; exit 1; }
@@ -98,7 +98,7 @@ floorplan-top: $(TOP_DIR)/2_floorplan.odb
 place-top: $(TOP_DIR)/3_place.odb
 cts-top: $(TOP_DIR)/4_cts.odb
 route-top: $(TOP_DIR)/5_route.odb
-eco-top: $(TOP_DIR)/6_eco.odb
+repair-top: $(TOP_DIR)/6_repair.odb
 gds-top: $(TOP_GDS)
 picture-top: $(TOP_DIR)/final.png
 
@@ -108,7 +108,7 @@ early-top: $(TOP_DIR)/3_place.def
 
 # The whole run, which may go beside the partition's own whole run but beside no other. Its
 # deck takes most of the time.
-signoff-top: $(TOP_GDS) $(TOP_DIR)/6_eco.def
+signoff-top: $(TOP_GDS) $(TOP_DIR)/6_repair.def
 	signoff run signoff/emlu_top.toml -j 4 --out $(BUILD)/signoff_top
 
 clean-top:

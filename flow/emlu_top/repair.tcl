@@ -1,4 +1,4 @@
-# Routed ECO of emlu_top: repair on extracted wires, and a new route for the nets that detailed
+# Routed repair of emlu_top: repair on extracted wires, and a new route for the nets that detailed
 # routing left with markers
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -44,10 +44,10 @@ foreach name [dict keys $marked] {
         incr destroyed
     }
 }
-puts "ECO: $destroyed of [dict size $marked] marked nets routed again"
+puts "repair: $destroyed of [dict size $marked] marked nets routed again"
 
 # Detailed route
-detailed_route -output_drc $build_dir/6_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+detailed_route -output_drc $build_dir/6_repair_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
 
 # Fill
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
@@ -55,8 +55,8 @@ global_connect
 check_placement
 
 # Final database
-save_step 6_eco
-write_verilog $build_dir/6_eco.v
+save_step 6_repair
+write_verilog $build_dir/6_repair.v
 
 # Checks
 flow_check_layout
