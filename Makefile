@@ -108,7 +108,8 @@ $(STAGE_DIR)/3_place.odb $(STAGE_DIR)/3_place.def $(STAGE_DIR)/3_place.v &: $(ST
 	$(call run_pnr,flow/emlu_stage/place.tcl,$(STAGE_DIR)/logs/3_place.log,$(STAGE_ENV))
 
 STAGE_VIEWS := $(STAGE_DIR)/emlu_stage.lef $(STAGE_DIR)/emlu_stage.v $(STAGE_DIR)/emlu_stage.sdc \
-    $(foreach corner,SS TT FF,$(STAGE_DIR)/emlu_stage_$(corner).lib $(STAGE_DIR)/emlu_stage_$(corner).spef)
+    $(foreach corner,SS TT FF,$(STAGE_DIR)/emlu_stage_$(corner).lib $(STAGE_DIR)/emlu_stage_$(corner).spef \
+    $(STAGE_DIR)/emlu_stage_clock_$(corner).txt)
 
 # Each corner's timing model is written in a session of its own, so that no
 # other corner's clock-to-output leaks into it.
@@ -220,3 +221,4 @@ clean-stage:
 -include mk/checks.mk
 -include mk/ci.mk
 -include mk/signoff.mk
+-include mk/eco.mk

@@ -29,15 +29,21 @@ set_load 2 [all_outputs]
 # Each port is a register one cycle away from a register of the neighbouring
 # partition. Each side keeps 300 ps of the cycle for its flop, port buffer,
 # wire and hold cells, which leaves 943 - 30 - 300 = 613 ps outside.
-# The earliest input is the fastest clock-to-output of a neighbour at FF
-# (36 ps) less the 35 ps of skew allowed between partitions, and every output
-# must keep that 36 ps: -28 ps here plus the 8 ps hold uncertainty.
+# Every output must keep 36 ps after the mean arrival at FF, the fastest
+# clock-to-output of a neighbour: -28 ps here plus the 8 ps hold uncertainty.
+# The earliest chain input is that 36 ps less 15 ps of skew between
+# neighbouring partitions' pins. The top's trunk holds its eight pins within
+# 2 ps, and the rest covers the derate on the trunk's unshared part, at most
+# 100 ps at FF from the root to a pin. The static inputs and the scan input
+# come from the top's registers, which may be up to 35 ps off, so they keep
+# 1 ps.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Chain from the stage above, static inputs from the top
 set_input_delay {*}$outside -max 613 [get_ports {in_* rst stage_id* scan_in*}]
-set_input_delay {*}$outside -min 1 [get_ports {in_* rst stage_id* scan_in*}]
+set_input_delay {*}$outside -min 21 [get_ports in_*]
+set_input_delay {*}$outside -min 1 [get_ports {rst stage_id* scan_in*}]
 
 # Chain to the stage below
 set_output_delay {*}$outside -max 613 [get_ports {out_* scan_out*}]

@@ -33,7 +33,8 @@ set outside [at_mean_arrival scan_clk]
 
 # Chains from the stage above, static inputs from the top
 set_input_delay {*}$outside -max 6970 [get_ports {in_* rst stage_id* scan_in*}]
-set_input_delay {*}$outside -min 1 [get_ports {in_* rst stage_id* scan_in*}]
+set_input_delay {*}$outside -min 21 [get_ports in_*]
+set_input_delay {*}$outside -min 1 [get_ports {rst stage_id* scan_in*}]
 
 # Chains to the stage below
 set_output_delay {*}$outside -max 6970 [get_ports {out_* scan_out*}]

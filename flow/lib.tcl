@@ -148,6 +148,120 @@ proc flow_stitch_scan {inputs outputs buffer} {
     return $buffers
 }
 
+# Order each scan chain along the clock tree's leaves, once the tree is built.
+# A chain keeps its flops and its ends. Its flops are taken leaf by leaf, the
+# next leaf being the nearest one to the last flop, and each leaf's flops
+# nearest first, so that most hops launch and capture on one leaf and need no
+# hold cells. Buffers left without loads are removed. Returns the number of
+# hops between different leaves before and after.
+proc flow_order_scan_by_leaf {count} {
+    set block [ord::get_db_block]
+    set before 0
+    set after 0
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set head [$block findInst scan_in_buffer_$chain]
+        if {$head eq "NULL"} { error "scan chain $chain has no input buffer" }
+        set head_net [[lindex [flow_signal_pins $head OUTPUT] 0] getNet]
+
+        # Walk the chain from its scan output back to its input buffer
+        set port [$block findBTerm scan_out\[$chain\]]
+        if {$port eq "NULL"} { set port [$block findBTerm scan_out] }
+        set pin [lindex [flow_signal_pins [[[$port getNet] getFirstOutput] getInst] INPUT] 0]
+        set tail_input $pin
+        set flops {}
+        while 1 {
+            set driver [[$pin getNet] getFirstOutput]
+            if {$driver eq "NULL"} { error "scan chain $chain is open at [[$pin getInst] getName]" }
+            set inst [$driver getInst]
+            while {$inst ne $head && ![flow_is_flop $inst]} {
+                if {![flow_is_repeater $inst]} { error "scan chain $chain passes [$inst getName]" }
+                set inst [[[lindex [flow_signal_pins $inst INPUT] 0] getNet] getFirstOutput]
+                if {$inst eq "NULL"} { error "scan chain $chain is open" }
+                set inst [$inst getInst]
+            }
+            if {$inst eq $head} break
+            set flops [linsert $flops 0 $inst]
+            set pin [$inst findITerm SI]
+            if {[llength $flops] > 100000} { error "scan chain $chain does not end" }
+        }
+
+        # Leaves
+        set leaves {}
+        set previous ""
+        foreach flop $flops {
+            set leaf [[[$flop findITerm CLK] getNet] getName]
+            dict lappend leaves $leaf $flop
+            if {$previous ne "" && $leaf ne $previous} { incr before }
+            set previous $leaf
+        }
+
+        # Order, nearest first
+        set ordered {}
+        lassign [$head getLocation] x y
+        while {[dict size $leaves]} {
+            set best ""
+            dict for {leaf members} $leaves {
+                foreach flop $members {
+                    lassign [$flop getLocation] fx fy
+                    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+                    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $leaf] }
+                }
+            }
+            set leaf [lindex $best 1]
+            set members [dict get $leaves $leaf]
+            dict unset leaves $leaf
+            while {[llength $members]} {
+                set nearest ""
+                set index 0
+                foreach flop $members {
+                    lassign [$flop getLocation] fx fy
+                    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+                    if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $index] }
+                    incr index
+                }
+                set flop [lindex $members [lindex $nearest 1]]
+                set members [lreplace $members [lindex $nearest 1] [lindex $nearest 1]]
+                lappend ordered $flop
+                lassign [$flop getLocation] x y
+            }
+            incr after
+        }
+        incr after -1
+
+        # Stitch again
+        set net $head_net
+        set loose {}
+        foreach flop $ordered {
+            set si [$flop findITerm SI]
+            set old [$si getNet]
+            $si disconnect
+            if {$old ne "NULL"} { lappend loose $old }
+            $si connect $net
+            set net [[lindex [flow_signal_pins $flop OUTPUT] 0] getNet]
+        }
+        lappend loose [$tail_input getNet]
+        $tail_input disconnect
+        $tail_input connect $net
+
+        # Buffers that served only the old hops
+        while {[llength $loose]} {
+            set next {}
+            foreach old $loose {
+                if {[llength [$old getITerms]] != 1 || [llength [$old getBTerms]]} continue
+                set driver [$old getFirstOutput]
+                if {$driver eq "NULL" || ![flow_is_repeater [$driver getInst]]} continue
+                set inst [$driver getInst]
+                set input [[lindex [flow_signal_pins $inst INPUT] 0] getNet]
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $old
+                lappend next $input
+            }
+            set loose $next
+        }
+    }
+    list $before $after
+}
+
 # Read an SDC and fail on any name in it that matches nothing
 proc flow_read_sdc {file} {
     set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}

@@ -20,7 +20,7 @@ sdc = ["constraints/emlu_stage_shift.sdc"]
 [[timing.port]]
 name = "in_valid"
 modes = ["func"]
-input_ns = [0.001, 0.4]
+input_ns = [0.021, 0.4]
 driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
@@ -36,12 +36,24 @@ input_ns = [0.001, 0.3]
 driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
+name = "in_*"
+modes = ["func"]
+input_ns = [0.021, 0.613]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
 name = "*"
 modes = ["func"]
 input_ns = [0.001, 0.613]
 output_ns = [-0.028, 0.613]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 2
+
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.021, 6.97]
+driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
 name = "*"

@@ -38,7 +38,7 @@ foreach inst [$block getInsts] {
 # aims at 50 ps at the slow corner, where the builder works.
 set_max_transition 50 -clock_path [all_clocks]
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew 30
+clock_tree_synthesis -max_skew 30 -root_buf BUFx16f_ASAP7_75t_SL -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 source [file join [flow_env FLOW_HOOKS] clock_balance.tcl]
 
 # SRAM clocks on the tree
@@ -165,6 +165,13 @@ foreach entry $sram_buffers {
     puts [format "SRAM clock: %s from %s by %s at %.1f ps, registers' mean %.1f ps" \
         $sram_clk [$feed getName] $size [late_arrival $sram_clk] $target]
 }
+detailed_placement
+
+# Scan chains along the leaves
+# A hop from one leaf to another sees the skew between them and took most of
+# the shift mode's hold cells, so each chain is ordered leaf by leaf.
+lassign [flow_order_scan_by_leaf [llength [flow_port_bits scan_in]]] before after
+puts "Scan: $before hops between leaves before ordering, $after after"
 detailed_placement
 
 # Constraints behind the tree

@@ -7,17 +7,19 @@ link_design $design
 flow_read_sdc [flow_env FLOW_SDC]
 
 # Outline
-# The SRAMs stand upright (84 um tall), since a finFET layout may be mirrored
-# or turned by 180 degrees but never by 90. The block is 3,160 sites wide
-# (170.64 um, also a whole number of M5 tracks), which takes the 1,122 north
-# pins at a pitch of 0.144 um (three M5 tracks). 508 rows (137.16 um) hold
-# the SRAM row and a register band of about 92 rows along each of the north
-# and south edges, and give the 48% utilization of the plan. The core keeps
-# 20 sites and 2 rows off the edge for the end caps and the outer rails.
+# The SRAMs stand upright, since a finFET layout may be mirrored or turned by
+# 180 degrees but never by 90. The block is 3,160 sites wide (170.64 um, a
+# whole number of M5 tracks), which takes the 1,122 north pins at a pitch of
+# 0.144 um. The height is the free dimension. The SRAM row and its keep-outs
+# take the middle, and the plan's outline derivation gives 470 core rows for
+# 48% utilization, which leaves a register band of about 75 rows along each
+# of the north and south edges. The core keeps 20 sites and 2 rows off the
+# edge for the end caps and the outer rails.
 set site_width 0.054
 set row_height 0.27
+set core_rows 470
 set die_width [expr {3160 * $site_width}]
-set die_height [expr {508 * $row_height}]
+set die_height [expr {($core_rows + 4) * $row_height}]
 set core_x [expr {20 * $site_width}]
 set core_y [expr {2 * $row_height}]
 initialize_floorplan -site asap7sc7p5t \
@@ -40,9 +42,12 @@ set action [flow_instances_of fakeram_256x64]
 if {[llength $banks] != 4 || [llength $action] != 1} {
     error "expected four fakeram_256x128 and one fakeram_256x64, found [llength $banks] and [llength $action]"
 }
-set sram_width 16.72
-set bank_height 84.0
-set action_height 42.0
+proc master_size {name} {
+    set master [[ord::get_db] findMaster $name]
+    list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
+}
+lassign [master_size fakeram_256x128] sram_width bank_height
+lassign [master_size fakeram_256x64] action_width action_height
 set back_gap [expr {20 * $site_width}]
 set west_column [expr {296 * $site_width}]
 set compare_column [expr {556 * $site_width}]
@@ -52,7 +57,8 @@ set x1 [expr {$x0 + $sram_width + $back_gap}]
 set x2 [expr {$x1 + $sram_width + $compare_column}]
 set x3 [expr {$x2 + $sram_width + $back_gap}]
 set x4 [expr {$x3 + $sram_width + $east_column}]
-set bank_y [expr {$core_y + 96 * $row_height}]
+set sram_rows [expr {int(ceil($bank_height / $row_height))}]
+set bank_y [expr {$core_y + (($core_rows - $sram_rows) / 2) * $row_height}]
 set action_y [expr {$bank_y + ($bank_height - $action_height) / 2}]
 
 place_macro -macro_name [lindex $banks 0] -location [list $x0 $bank_y] -orientation R0 -exact
@@ -60,7 +66,9 @@ place_macro -macro_name [lindex $banks 1] -location [list $x1 $bank_y] -orientat
 place_macro -macro_name [lindex $banks 2] -location [list $x2 $bank_y] -orientation R0 -exact
 place_macro -macro_name [lindex $banks 3] -location [list $x3 $bank_y] -orientation MY -exact
 place_macro -macro_name $action -location [list $x4 $action_y] -orientation R0 -exact
-if {$x4 + $sram_width > $die_width - $core_x} { error "the SRAM row does not fit in the core" }
+if {$x4 + $action_width > $die_width - $core_x} { error "the SRAM row does not fit in the core" }
+puts [format "Outline: %.2f x %.2f um, SRAMs %.2f x %.2f and %.2f x %.2f um, %d core rows" \
+    $die_width $die_height $sram_width $bank_height $action_width $action_height $core_rows]
 
 # SRAM pins on tracks
 # The SRAM pins are 24 nm squares on M4. Off the tracks the router finds no
@@ -127,6 +135,11 @@ for {set slice 0} {$slice < $slices} {incr slice} {
     lappend north_pins {*}[lrange $group 0 [expr {$half - 1}]] [lindex $scan_pins $slice] {*}[lrange $group $half end]
 }
 
+set pin_width {M3 0.018 M5 0.024}
+set pin_depth 0.42
+set keep_out_depth 0.28
+set column_clearance {M3 0.03 M5 0.075}
+set pin_columns {}
 set first [expr {$centre - $west_count * $pitch}]
 set index 0
 foreach pin $north_pins {
@@ -136,12 +149,47 @@ foreach pin $north_pins {
         set layer M3
         set x [expr {$x - fmod($x - $m3_offset + 1e-6, $m3_pitch) + 1e-6}]
     }
-    place_pin -pin_name $pin -layer $layer -location [list $x $die_height] -force_to_die_boundary
+    set width [dict get $pin_width $layer]
+    place_pin -pin_name $pin -layer $layer -location [list $x $die_height] -pin_size [list $width $pin_depth] \
+        -force_to_die_boundary
     set twin [string map {in_ out_ scan_in scan_out} $pin]
     if {$twin ne $pin} {
-        place_pin -pin_name $twin -layer $layer -location [list $x 0] -force_to_die_boundary
+        place_pin -pin_name $twin -layer $layer -location [list $x 0] -pin_size [list $width $pin_depth] \
+            -force_to_die_boundary
     }
+    dict lappend pin_columns $layer $x
     incr index
+}
+
+# Edge keep-out
+# The top's router reaches each chain pin from outside and may jog within
+# 0.2 um of the edge. Our own wires must not be there, or the two levels
+# short where only the flat layout sees both. No wire of this block runs in
+# the outer 0.28 um on M2 to M6, except on a pin's own column, and the pins
+# reach 0.42 um in, so that our router meets them beyond the strip and short
+# of the M5 straps, which end at the core edge 0.54 um in.
+set strip [ord::microns_to_dbu $keep_out_depth]
+set die_top [ord::microns_to_dbu $die_height]
+set die_right [ord::microns_to_dbu $die_width]
+foreach level {M2 M4 M6} {
+    set layer [$tech findLayer $level]
+    odb::dbObstruction_create $block $layer 0 0 $die_right $strip
+    odb::dbObstruction_create $block $layer 0 [expr {$die_top - $strip}] $die_right $die_top
+}
+foreach level {M3 M5} {
+    set layer [$tech findLayer $level]
+    set clearance [ord::microns_to_dbu [expr {[dict get $pin_width $level] / 2 + [dict get $column_clearance $level]}]]
+    set edge 0
+    foreach x [lsort -real [dict get $pin_columns $level]] {
+        set column [ord::microns_to_dbu $x]
+        if {$column - $clearance > $edge} {
+            odb::dbObstruction_create $block $layer $edge 0 [expr {$column - $clearance}] $strip
+            odb::dbObstruction_create $block $layer $edge [expr {$die_top - $strip}] [expr {$column - $clearance}] $die_top
+        }
+        set edge [expr {$column + $clearance}]
+    }
+    odb::dbObstruction_create $block $layer $edge 0 $die_right $strip
+    odb::dbObstruction_create $block $layer $edge [expr {$die_top - $strip}] $die_right $die_top
 }
 
 # Taps

@@ -73,7 +73,10 @@ detailed_route -output_drc $build_dir/5_2_route_drc.rpt -bottom_routing_layer M2
 # setup and hold are repaired once more on extracted parasitics, and the
 # router mends the nets that changed. scan_en is released again, so that its
 # tree and the shift paths are repaired too.
+# The partition keeps 10 ps of hold, because timed flat in the top it loses 4
+# to 6 ps of what it shows alone.
 unset_case_analysis [get_ports scan_en]
+set ::route_hold_margin 10
 source [file join [flow_env FLOW_HOOKS] routed_repair.tcl]
 set_case_analysis 0 [get_ports scan_en]
 report_worst_slack -max

@@ -31,6 +31,23 @@ foreach line [split $text \n] {
 close $sink
 flow_read_sdc $views_sdc
 
+# Register clock arrival
+# The top balances its own registers to the mean arrival at ours, measured
+# here on the routed tree from the clk pin.
+set arrivals {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_property [$pin instance] is_macro]} continue
+    set value [get_property $pin arrival_max_rise]
+    if {$value eq "" || $value eq "INF"} { error "no clock arrival at [get_full_name $pin]" }
+    lappend arrivals $value
+}
+set arrivals [lsort -real $arrivals]
+set sink [open $build_dir/emlu_stage_clock_[string toupper $corner].txt w]
+puts $sink "# Clock arrival at the registers after the clk pin, ps, routed tree at $corner; written by views.tcl"
+puts $sink [format "registers %d\nmean %.1f\nmin %.1f\nmax %.1f" [llength $arrivals] \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [lindex $arrivals 0] [lindex $arrivals end]]
+close $sink
+
 write_timing_model -library_name emlu_stage_$corner -cell_name emlu_stage $build_dir/emlu_stage_[string toupper $corner].lib
 if {$corner eq "ss"} {
     write_abstract_lef $build_dir/emlu_stage.lef
