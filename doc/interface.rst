@@ -234,19 +234,63 @@ Reset
 -----
 
 ``rst_n`` is synchronized to ``clk`` in both directions. A two-stage
-synchronizer catches it, even a pulse that no edge samples, and two more
-flops pass its output on, so every register sees the reset at the same edge.
-The unit has one functional clock domain, so this is its only reset. Its
-effects are these, with edge 1 the first rising edge of ``clk`` after
-``rst_n`` falls.
+synchronizer catches it, even a pulse that no edge samples, and two plain
+flops (``reset_assert_q``, then ``reset_clean_q``) pass its output on, so that
+the assertion is synchronized too. Every other reset of the unit is taken from
+``reset_clean_q`` through one or more further registers, so the parts of the
+unit enter and leave reset at different edges. The unit has one functional
+clock domain, so this is its only reset.
 
-- ``parser_ready`` and ``result_valid`` fall right after edge 4 and stay 0
-  until the reset ends. ``parser_ready`` falls at least one cycle before the
-  logic behind it enters reset and rises at least one cycle after it leaves,
-  so no packet is taken while that logic is in reset. Sampled at edges 1 to
-  4, both may still be 1: a packet taken there is dropped like any other in
-  flight, and a result seen there is the correct result of a packet taken
-  before the reset.
+Edges are the rising edges of ``clk``. Edge 1 is the first edge at which
+``rst_n`` is sampled low or, for a pulse that no edge samples, the first edge
+after the pulse. ``rst_n`` is sampled low at edges 1 to L (L is 0 for such a
+pulse) and high again from edge L + 1. Only the synchronizer sees the fall of
+``rst_n`` at once. Its output rises with ``rst_n``'s fall and falls after edge
+L + 2. A part is in reset at an edge when its registers take their reset
+values at that edge.
+
+=============================================  =====================  ================
+Reset register                                 Taken from             High after edges
+=============================================  =====================  ================
+``reset_assert_q``                             synchronizer           1 to L + 2
+``reset_clean_q``                              ``reset_assert_q``     2 to L + 3
+``reset_core_q``                               ``reset_clean_q``      3 to L + 4
+``stage0_reset_q`` to ``stage7_reset_q``       ``reset_clean_q``      3 to L + 4
+``reset_front_q``                              ``reset_core_q``       4 to L + 5
+``reset_ready_q``                              ``reset_front_q``      5 to L + 6
+=============================================  =====================  ================
+
+Each ``stage<n>_reset_q`` stands beside the ``rst`` pin of ``u_stage<n>`` and
+drives it directly.
+
+=================  ===============================================  ==========================  ==================
+Part               Registers                                        Reset                       In reset at edges
+=================  ===============================================  ==========================  ==================
+core               arbiter, scoreboard, return landing register,    ``reset_core_q``            4 to L + 5
+                   output register (``result_valid``)
+partitions         every reset register of ``u_stage0`` to          ``rst``, from               4 to L + 5
+                   ``u_stage7``, and the return path's south        ``stage<n>_reset_q``
+                   register
+``parser_ready``   the ready register                               ``reset_core_q`` or         4 to L + 7
+                                                                    ``reset_ready_q``
+input logic        pin register, skid FIFO, decoder                 ``reset_front_q``           5 to L + 6
+=================  ===============================================  ==========================  ==================
+
+The ready register's reset thus starts one edge before the input logic's and
+ends one edge after it. For example, with ``rst_n`` sampled low at edges 1 to
+3, the core and the partitions are in reset at edges 4 to 8 and the input
+logic at edges 5 to 9. A pulse between two edges holds the input logic in
+reset at edges 5 and 6.
+
+At the ports the reset has these effects.
+
+- ``parser_ready`` and ``result_valid`` may still be 1 at edges 1 to 4. Both
+  are 0 from edge 5, ``parser_ready`` until edge L + 8 and ``result_valid``
+  until a packet taken after the reset finishes. The first packet can cross
+  the link at edge L + 9. No packet crosses and no result is shown at an edge
+  where the input logic is in reset.
+- A packet taken at edges 1 to 4 is dropped like any other in flight, and a
+  result seen there is the correct result of a packet taken before the reset.
 - Packets and writes in flight are dropped. A lookup packet taken before
   the reset gives no result unless it leaves by edge 4, and a write or the
   second half of a move may or may not have been done.

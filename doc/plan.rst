@@ -229,11 +229,17 @@ the allowed skew, so every partition pads its own inputs and the top needs no
 hold buffers in the channels.
 
 ``rst_n`` passes a two-stage synchronizer, which asserts at once and releases
-on the clock, and then two plain flops, so that its assertion is
-synchronized too. Every reset in the unit is taken from the second of these
-flops, and it is registered again beside each partition's ``rst`` pin. ``parser_ready`` enters reset one cycle before the
-input logic and leaves it one cycle after, so no packet is taken while the
-logic behind the port is in reset.
+on the clock, and then two plain flops, so that its assertion is synchronized
+too. Every reset in the unit is taken from the second of these flops
+(``reset_clean_q``) through further registers, so the parts enter reset at
+different edges. The core and the partitions take it through one register (for
+a partition, the one beside its ``rst`` pin) and are in reset from edge 4
+(edge 1 is the first that samples ``rst_n`` low), the input logic through two
+and from edge 5. The ``parser_ready`` register is reset with the core from
+edge 4 and held until one edge after the input logic leaves reset, so no
+packet crosses the link at an edge where the input logic is in reset. Section
+Reset of Bandicoot-EMLU interface gives the edge at which each part enters and
+leaves reset.
 
 Power
 -----

@@ -17,7 +17,12 @@ also checks the reset window as section Reset of the interface gives it. A
 packet taken at edges 1 to 4 is counted as dropped, and a result seen there
 must match the model like any other. From edge 5 on, ``parser_ready`` and
 ``result_valid`` must be 0 until ``parser_ready`` is back, and no handshake
-may complete. While a reset acts the bench offers only lookups, so the first
+may complete. Apart from that window, the bench works out from the history of
+``rst_n`` alone the edges at which the input logic is in reset (edges 5 to
+L + 6 of the interface's timeline) and fails the run when a packet crosses the
+link or ``result_valid`` is 1 at one of them (``no_transfer_in_input_reset``,
+``no_result_in_input_reset``), in every run and every reset.
+While a reset acts the bench offers only lookups, so the first
 packet after it is always one. The bench further checks the latency of a
 lone lookup against ``K``, and that every lookup taken gets a result or was
 dropped by a reset. Its watchdogs stop a run after 3,000 cycles without a
