@@ -2,11 +2,12 @@ Project checks
 ==============
 
 The sign-off command judges most of the unit, from the testbench to DRC and
-LVS. Seven short scripts of our own cover what it does not measure: unknown
+LVS. Eight short scripts of our own cover what it does not measure: unknown
 values after reset, the synchronization of the reset's assertion, the fixed
 latencies, scan shift, the layout targets of the specification, flat timing
-across the hierarchy, and an estimate of the top's IR drop that stands in
-for the sign-off figure (see below). Each one ends with a line
+across the hierarchy, an estimate of the top's IR drop that stands in for
+the sign-off figure (see below), and a count of the hold buffers by the
+kind of path they sit on. Each one ends with a line
 
 ::
 
@@ -29,6 +30,7 @@ Target                       Script                Checks                       
 ``check-targets``            ``design_targets``    SLVT share, channels, M7 tracks          35%, 12 um, two thirds
 ``check-flat-timing``        ``flat_timing``       flat setup, hold and skew, SS and FF     0 ps, 0 ps, 100 ps
 ``check-ir-estimate``        ``ir_estimate``       top's drop to the partitions' pins       1.5% per rail
+``check-hold-count``         ``hold_count``        hold buffers by kind of path and mode    none, counted only
 ===========================  ====================  =======================================  ======================
 
 The simulations run in four states in the simulator, with the kit's cell
@@ -163,7 +165,11 @@ set of RC rules. For each mode and corner it reports:
   ``scan_in``) and through the outputs of ``u_stage7``;
 - the clock skew between registers joined by paths, at setup and at hold,
   which must stay within 100 ps, and, for reference, the spread of the clock
-  arrival over all registers.
+  arrival over all registers;
+- for reference, the worst setup and hold slack of the paths that start and
+  end inside each partition. The kit's scan flops check hold at ``SI``
+  whatever ``scan_en`` holds, so the functional run leaves the ``SI`` pins
+  to the shift run.
 
 Without parasitics the figures are printed but the check fails. The inputs
 are ``FLAT_TOP_NETLIST``, ``FLAT_STAGE_NETLIST``, ``FLAT_TOP_SPEF`` and
@@ -198,6 +204,83 @@ read from the kit's ``setRC.tcl`` and its technology LEF. The estimate
 leaves out the top's own cells, which the sign-off check already covers
 (under 1 mV), and the drop inside the partition, which the partition's run
 covers.
+
+Hold buffers
+------------
+
+Hold is repaired in three places: after the clock tree, on the global routes
+and on the extracted wires after detailed routing. ``scripts/hold_count``
+counts the buffers that these repairs left in a routed database and sorts
+them by the path they sit on, so that the causes can be taken on one by one
+and the counts compared afterwards. It reads the database in the layout tool
+and times it with the level's functional SDC at SS and FF, on wires that it
+extracts from the database (or from ``HOLD_STAGE_SPEF`` or
+``HOLD_TOP_SPEF``). As in the repair, ``scan_en`` is released, so the shift
+paths are timed too. The top takes the partition's view of each corner from
+``HOLD_TOP_VIEWS``.
+
+The repair names its buffers ``hold<N>``. Buffers in series make one chain,
+which counts as one path and as many buffers as it holds. The worst hold
+path through the first buffer of a chain gives the kind, and a path that
+fits several kinds takes the first of these:
+
+==================  ==========  ==================================================
+Kind                Mode        Path
+==================  ==========  ==================================================
+scan hop            shift       ends on a scan flop's ``SI`` pin
+SRAM                functional  starts or ends at an SRAM pin
+port                functional  starts at an input port or a partition's output,
+                                or ends at an output port or a partition's input
+                                (shift for the ``scan_*`` ports)
+gated branches      functional  flop to flop, where the two flops hang behind
+                                different clock gates, or only one of them does
+other               functional  any other, such as flop to flop on one branch
+==================  ==========  ==================================================
+
+A flop's branch is the first clock gate met on the walk back from its clock
+pin through buffers and inverters. The script prints the paths, buffers and
+cell area of each kind, the buffers on port paths by port, and the level's
+cells without fillers, taps and blocks. ``build/checks/hold/LEVEL.paths``
+lists each chain with its worst path, its slack and, between flops, the two
+branches. A database holds no power figure, so power is left to the
+sign-off report. The check fails when the database holds no hold buffer, is
+not routed and no SPEF is given, or when a chain has no timed path or ends
+at an unknown macro. The databases are ``HOLD_STAGE_DB`` and ``HOLD_TOP_DB``
+(``5_route.odb`` of the partition and ``6_repair.odb`` of the top).
+
+On the layouts of commit ``c3813ce`` (the partition's ``5_route.odb`` and
+the top's routed repair database, then named ``6_eco.odb``), with the wires
+extracted by the layout tool, the counts are:
+
+=========  ==============  ==========  =====  =======  ==========
+Level      Kind            Mode        Paths  Buffers  Area (um2)
+=========  ==============  ==========  =====  =======  ==========
+partition  scan hop        shift         782      794        58.2
+partition  gated branches  functional     63       65         4.7
+partition  SRAM            functional     54       73         5.7
+partition  port            functional  1,539    3,333       272.3
+partition  all                         2,438    4,265       341.0
+top        scan hop        shift       1,457    1,509       111.2
+top        gated branches  functional    196      209        15.4
+top        port            functional  2,915   18,344     1,446.3
+top        port            shift          10       35         2.9
+top        all                         4,578   20,097     1,575.8
+=========  ==============  ==========  =====  =======  ==========
+
+The partition holds 4,265 hold buffers among its 24,881 cells (17.1%), so
+they are about half of the 8,870 cells added after synthesis. The top holds
+20,097 among 49,440 (40.6%), about 60% of the 33,947 added. No path of kind
+other was found at either level.
+
+Most of them sit at the boundaries. In the partition, 2,864 buffers lie on
+the 1,088 paths from ``in_vector`` into ``vector_q1`` and 410 on paths to
+``out_vector``. In the top, 10,447 buffers (up to 13 in a chain) lie on the
+1,088 paths from ``u_stage7``'s ``out_vector`` to ``u_return.south_vector_q``,
+3,712 on the paths from the arbiter's slot registers into ``u_stage0``'s
+``in_vector``, and 4,024 on the parser's inputs into ``u_input.captured_q``.
+The gated branches are ``vector_q5`` to ``out_vector`` in the partition
+(``u_gate_q5`` to ``u_gate_q6``), and mostly ``u_arbiter.new_vector_q`` to
+``arb_vector_q`` in the top.
 
 Results
 -------
@@ -262,7 +345,15 @@ Check                        Bad input                                          
 ``check-targets``            top with one M7 wire on a reserved track                1 track on the reserve
 ``check-flat-timing``        placed netlists without parasitics                      fails, as designed
 ``check-ir-estimate``        the earlier layout's top, one strap pair in each band   2.20% on each rail
+``check-hold-count``         the partition's placed database, before hold repair     fails, no hold buffer
+bench, input logic reset     ``parser_ready``'s reset one register later             "a packet crossed the link
+                             (``reset_front_q | reset_ready_q``), in a copy of the   at an edge where the input
+                             RTL, runs ``reset``, ``r3`` and ``reset_edge`` in the   logic is in reset", at
+                             simulator                                               edge 5 of a reset in each
 ===========================  ======================================================  =========================
 
 A missing netlist or DEF, a missing simulator and a missing file of the flat
-run each ended their check with ``FAIL`` and a non-zero exit.
+run each ended their check with ``FAIL`` and a non-zero exit. The hold count
+also failed on a wrong database path, on the partition's database after the
+clock tree (not routed), and on the routed partition timed with an SDC
+without port budgets, where 1,539 paths had no timed path.

@@ -139,3 +139,31 @@ check-ir-estimate:
 	@scripts/ir_estimate --def $(IR_TOP_DEF) --lef $(STAGE_DIR)/emlu_stage.lef --config signoff/emlu_top.toml \
 	    --stage-report $(IR_STAGE_REPORT) --setrc $(PLATFORM_DIR)/setRC.tcl \
 	    --tech-lef $(KIT_LEF)/asap7_tech_1x_201209.lef | tee $(CHECK_DIR)/ir_estimate.log
+
+# Hold buffers of the routed levels
+# Each level's hold buffers by the kind of path they sit on, timed with its
+# functional SDC at SS and FF. Without a SPEF the wires are extracted from the
+# database.
+.PHONY: check-hold-count hold-count-stage hold-count-top
+HOLD_STAGE_DB ?= $(STAGE_DIR)/5_route.odb
+HOLD_TOP_DB ?= $(BUILD)/emlu_top/6_repair.odb
+HOLD_STAGE_SDC ?= constraints/emlu_stage_func.sdc
+HOLD_TOP_SDC ?= constraints/emlu_top_func.sdc
+HOLD_STAGE_SPEF ?=
+HOLD_TOP_SPEF ?=
+HOLD_TOP_VIEWS ?= $(STAGE_DIR)
+HOLD_DIR := $(CHECK_DIR)/hold
+
+check-hold-count: hold-count-stage hold-count-top
+
+hold-count-stage:
+	$(call run_pnr,scripts/hold_count,$(HOLD_DIR)/emlu_stage.log,HOLD_LEVEL=emlu_stage HOLD_DB=$(HOLD_STAGE_DB) \
+	    HOLD_SDC=$(HOLD_STAGE_SDC) HOLD_SPEF=$(HOLD_STAGE_SPEF) HOLD_PATHS=$(HOLD_DIR)/emlu_stage.paths \
+	    HOLD_VIEWS_SS='$(STAGE_MACRO_LIBERTY)' HOLD_VIEWS_FF='$(STAGE_MACRO_LIBERTY)')
+	@grep -E '^(hold|CHECK)' $(HOLD_DIR)/emlu_stage.log
+
+hold-count-top:
+	$(call run_pnr,scripts/hold_count,$(HOLD_DIR)/emlu_top.log,HOLD_LEVEL=emlu_top HOLD_DB=$(HOLD_TOP_DB) \
+	    HOLD_SDC=$(HOLD_TOP_SDC) HOLD_SPEF=$(HOLD_TOP_SPEF) HOLD_PATHS=$(HOLD_DIR)/emlu_top.paths \
+	    HOLD_VIEWS_SS=$(HOLD_TOP_VIEWS)/emlu_stage_SS.lib HOLD_VIEWS_FF=$(HOLD_TOP_VIEWS)/emlu_stage_FF.lib)
+	@grep -E '^(hold|CHECK)' $(HOLD_DIR)/emlu_top.log
