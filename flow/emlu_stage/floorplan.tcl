@@ -11,13 +11,13 @@ flow_read_sdc [flow_env FLOW_SDC]
 # 180 degrees but never by 90. The block is 3,160 sites wide (170.64 um, a
 # whole number of M5 tracks), which takes the 1,122 north pins at a pitch of
 # 0.144 um. The height is the free dimension. The SRAM row and its keep-outs
-# take the middle, and the plan's outline derivation gives 470 core rows for
+# take the middle, and the plan's outline derivation gives 468 core rows for
 # 48% utilization, which leaves a register band of about 75 rows along each
 # of the north and south edges. The core keeps 20 sites and 2 rows off the
 # edge for the end caps and the outer rails.
 set site_width 0.054
 set row_height 0.27
-set core_rows 470
+set core_rows 468
 set die_width [expr {3160 * $site_width}]
 set die_height [expr {($core_rows + 4) * $row_height}]
 set core_x [expr {20 * $site_width}]
@@ -136,7 +136,7 @@ for {set slice 0} {$slice < $slices} {incr slice} {
 }
 
 set pin_width {M3 0.018 M5 0.024}
-set pin_depth 0.42
+set pin_depth 0.15
 set keep_out_depth 0.28
 set column_clearance {M3 0.03 M5 0.075}
 set pin_columns {}
@@ -166,8 +166,9 @@ foreach pin $north_pins {
 # 0.2 um of the edge. Our own wires must not be there, or the two levels
 # short where only the flat layout sees both. No wire of this block runs in
 # the outer 0.28 um on M2 to M6, except on a pin's own column, and the pins
-# reach 0.42 um in, so that our router meets them beyond the strip and short
-# of the M5 straps, which end at the core edge 0.54 um in.
+# reach only 0.15 um in. Our router then meets each pin straight down its
+# column, and the top's router, which keeps out of the block beyond 0.2 um,
+# finds every pin's whole shape on its side of that line.
 set strip [ord::microns_to_dbu $keep_out_depth]
 set die_top [ord::microns_to_dbu $die_height]
 set die_right [ord::microns_to_dbu $die_width]
