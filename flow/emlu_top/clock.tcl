@@ -31,13 +31,75 @@ foreach name $stages {
 # The builder would copy the clock mux to split its loads, which leaves the register tree on a
 # copy that the balance below cannot reach.
 set_dont_touch [get_cells u_clock_mux.u_select]
+
+# The builder grows the tree from the mux, at the west edge by the clock pin, and strung over
+# 500 ps of buffers towards the north strip. The mux therefore stands at the registers' centre
+# while the tree is built, and goes back once the trunk feeds the tree's root.
+set mux_home [$mux getLocation]
+set sink_x 0.0
+set sink_y 0.0
+set sinks 0
+foreach iterm [[[lindex [flow_signal_pins $mux OUTPUT] 0] getNet] getITerms] {
+    if {[$iterm getInst] eq $mux} continue
+    lassign [$iterm getAvgXY] found x y
+    set sink_x [expr {$sink_x + $x}]
+    set sink_y [expr {$sink_y + $y}]
+    incr sinks
+}
+if {!$sinks} { error "the clock mux drives no register" }
+$mux setLocation [expr {round($sink_x / $sinks)}] [expr {round($sink_y / $sinks)}]
+puts [format "Clock: mux at the registers' centre (%.1f, %.1f) um while the tree is built" \
+    [microns [expr {$sink_x / $sinks}]] [microns [expr {$sink_y / $sinks}]]]
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
-    -buf_list {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R} \
-    -sink_clustering_size 24 -sink_clustering_max_diameter 40
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
+    -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+    -sink_clustering_size 30 -sink_clustering_max_diameter 60
 set core_net [[lindex [flow_signal_pins $mux OUTPUT] 0] getNet]
 set register_root [lindex [flow_far_pins $mux OUTPUT] 0]
 if {[llength [flow_far_pins $mux OUTPUT]] != 1} { error "the clock mux drives [llength [flow_far_pins $mux OUTPUT]] cells after the tree" }
+
+# Approach to the register tree
+# The builder runs a string of buffers from the mux at the west edge to where the registers'
+# tree first branches. The trunk feeds that branch point instead, so the string goes.
+set branch [$register_root getInst]
+set approach {}
+while 1 {
+    set loads [flow_far_pins $branch OUTPUT]
+    if {[llength $loads] != 1 || ![flow_is_repeater [[lindex $loads 0] getInst]]} break
+    lappend approach $branch
+    set branch [[lindex $loads 0] getInst]
+}
+set branch_input [lindex [flow_signal_pins $branch INPUT] 0]
+$branch_input disconnect
+foreach inst $approach {
+    set output [[lindex [flow_signal_pins $inst OUTPUT] 0] getNet]
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL" && ![llength [$output getITerms]]} { odb::dbNet_destroy $output }
+}
+puts "Clock: [llength $approach] buffers ahead of the register tree's branch point [$branch getName] removed"
+$mux setLocation {*}$mux_home
+
+# The builder also buffers the clock pin's wire to the mux, drawn to where the mux stood. The mux
+# sits by the pin again, so the builder's buffers there go.
+unset_dont_touch [get_cells u_clock_mux.u_select]
+foreach iterm [flow_signal_pins $mux INPUT] {
+    set driver [[$iterm getNet] getFirstOutput]
+    while {$driver ne "NULL" && [string match clkbuf_* [[$driver getInst] getName]]} {
+        set inst [$driver getInst]
+        set upstream [[lindex [flow_signal_pins $inst INPUT] 0] getNet]
+        set downstream [$driver getNet]
+        foreach load [$downstream getITerms] {
+            if {[$load getInst] eq $inst} continue
+            $load disconnect
+            $load connect $upstream
+        }
+        puts "Clock: [$inst getName] removed ahead of the mux"
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $downstream
+        set driver [$upstream getFirstOutput]
+    }
+}
+set_dont_touch [get_cells u_clock_mux.u_select]
 
 # Places
 # Row r of partitions has u_stage<r> in the west column, with its clock pin at the middle of its
@@ -62,7 +124,8 @@ proc middle_y {row} {
 }
 # A cell goes to the first free sites east of x in the nearest row at y, clear of the taps and
 # of the tree's own cells, so that legalization never has to move two fixed cells apart. A
-# full row passes the cell on to the rows above and below it by turns.
+# row with no room east of x is tried again from 2 um west of it, and a full row passes the
+# cell on to the rows above and below it by turns.
 proc place_in_row {inst x y} {
     set row ""
     set nearest ""
@@ -97,7 +160,9 @@ proc place_in_row {inst x y} {
 }
 proc place_cell {inst x y} {
     foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
-        if {[place_in_row $inst $x [expr {$y + $step * $::row_height}]]} { return }
+        set row_y [expr {$y + $step * $::row_height}]
+        if {[place_in_row $inst $x $row_y]} { return }
+        if {[place_in_row $inst [expr {$x - [ord::microns_to_dbu 2.0]}] $row_y]} { return }
     }
     error "no room within six rows of [microns $y] um for [$inst getName]"
 }
@@ -125,10 +190,10 @@ set beside [expr {round(2.0 * $dbu)}]
 puts [format "Clock: pins at x %.3f and %.3f um, trunk column at x %.3f um" \
     [microns [$west_pin xCenter]] [microns [$east_pin xCenter]] [microns $column]]
 
-set trunk_cell BUFx8_ASAP7_75t_R
-set tap_cell BUFx4f_ASAP7_75t_R
+set trunk_cell BUFx16f_ASAP7_75t_L
+set tap_cell BUFx12f_ASAP7_75t_L
 set mux_y [lindex [$mux getLocation] 1]
-set trunk_net [new_buffer clk_trunk_head BUFx12f_ASAP7_75t_R [[$mux getBBox] xMax] $mux_y $core_net]
+set trunk_net [new_buffer clk_trunk_head $trunk_cell [[$mux getBBox] xMax] $mux_y $core_net]
 set root_net [new_buffer clk_trunk_root $trunk_cell $column [channel_y 2] $trunk_net]
 foreach half {0 1} {
     set half_net [new_buffer clk_trunk_half_$half $trunk_cell $column [channel_y [expr {1 + 2 * $half}]] $root_net]
@@ -140,8 +205,15 @@ foreach half {0 1} {
         [[$block findInst $west_stage] findITerm clk] connect $tap_net
         set tap_net [new_buffer clk_tap_[expr {7 - $row}] $tap_cell $column [channel_y [expr {$row + 1}]] $row_net]
         [[$block findInst $east_stage] findITerm clk] connect $tap_net
+        if {$row == 0} { set register_row_net $row_net }
     }
 }
+
+# Register tap
+# The top's registers hang on row 0, the row next to the north strip, so that they share the
+# head, root, half and row buffers with u_stage0 and u_stage7, whose pins face them.
+set register_tap_net [new_buffer clk_tap_registers $tap_cell [expr {$column + $beside}] [middle_y 0] $register_row_net]
+$branch_input connect $register_tap_net
 
 # Trunk wiring
 # Trunk nets keep double width and spacing.
@@ -151,21 +223,17 @@ foreach net [$block getNets] {
 }
 
 # Partition latency
-# A partition's view gives the earliest and latest clock path from its clk pin to its own
-# registers. Their midpoint at the slow corner, added to the mean arrival at the eight pins,
-# is where the top's registers are to be clocked.
-proc clock_tree_path {lib kind} {
-    set source [open $lib]
+# The partition's views step measures the mean arrival at its registers after its clk pin on the
+# routed tree at the slow corner. Added to the mean arrival at the eight pins, it is where the
+# top's registers are to be clocked.
+proc stage_arrival {file} {
+    set source [open $file]
     set text [read $source]
     close $source
-    set start [string first {pin("clk")} $text]
-    set at [string first "timing_type : $kind" $text $start]
-    if {$start < 0 || $at < 0} { error "$lib has no $kind at clk" }
-    regexp -start $at {cell_rise\([^)]*\) \{\s*values\("([0-9.]+),} $text -> value
+    if {![regexp -line {^mean ([0-9.]+)$} $text -> value]} { error "$file gives no mean arrival" }
     return $value
 }
-set slow_view [flow_env MACRO_LIBERTY_SS [flow_env MACRO_LIBERTY]]
-set internal [expr {([clock_tree_path $slow_view min_clock_tree_path] + [clock_tree_path $slow_view max_clock_tree_path]) / 2}]
+set internal [stage_arrival [flow_env STAGE_CLOCK_SS]]
 
 proc mean_arrival {pins} {
     set sum 0.0
@@ -179,8 +247,8 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 }
 
 # Balance
-# A buffer goes in at a time, ahead of the register tree's root while the registers are early,
-# or ahead of the trunk while they are late, until the registers' mean arrival is within half a
+# A buffer goes in at a time, ahead of the register tap while the registers are early, or ahead
+# of each partition tap while they are late, until the registers' mean arrival is within half a
 # buffer of the target.
 proc delay_before {pin name} {
     set net [$pin getNet]
@@ -194,26 +262,29 @@ proc delay_before {pin name} {
     lassign [[$pin getInst] getLocation] x y
     place_cell $delay [expr {$x - $::beside}] $y
 }
-set trunk_input [[$block findInst clk_trunk_head] findITerm A]
+set register_input [[$block findInst clk_tap_registers] findITerm A]
+set tap_inputs [lmap row {0 1 2 3 4 5 6 7} { [$block findInst clk_tap_$row] findITerm A }]
 set added 0
 set step 0.0
 while 1 {
     estimate_parasitics -placement
     set gap [expr {[mean_arrival $flop_pins] - [mean_arrival $stage_pins] - $internal}]
-    puts [format "Clock: %d delay buffers, registers %.1f ps off the partitions' registers" $added $gap]
+    puts [format "Clock: %d delay steps, registers %.1f ps off the partitions' registers" $added $gap]
     if {$added == 1} { set step [expr {abs($gap - $last_gap)}] }
     if {$added > 0 && abs($gap) <= $step / 2} break
-    if {$added >= 40} { error [format "registers still %.1f ps off the partitions after %d buffers" $gap $added] }
+    if {$added >= 20} { error [format "registers still %.1f ps off the partitions after %d steps" $gap $added] }
     if {$added > 1 && $gap * $last_gap < 0} break
     if {$gap < 0} {
-        delay_before $register_root clk_registers_delay_$added
+        delay_before $register_input clk_registers_delay_$added
     } else {
-        delay_before $trunk_input clk_trunk_delay_$added
+        foreach input $tap_inputs {
+            delay_before $input clk_tap_delay_${added}_[[$input getInst] getName]
+        }
     }
     set last_gap $gap
     incr added
 }
-puts [format "Clock: %d delay buffers; registers %.1f ps from the partitions' registers, partition pins at %.1f ps plus %.1f ps inside" \
+puts [format "Clock: %d delay steps; registers %.1f ps from the partitions' registers, partition pins at %.1f ps plus %.1f ps inside" \
     $added $gap [mean_arrival $stage_pins] $internal]
 detailed_placement
 
@@ -240,7 +311,7 @@ foreach flag $flags {
 # The trunk and the delays keep their cells through repair.
 set trunk_cells {}
 foreach inst [$block getInsts] {
-    if {[regexp {^clk_(trunk|tap|registers_delay)_} [$inst getName]]} { lappend trunk_cells [$inst getName] }
+    if {[regexp {^clk_(trunk|tap|registers)_} [$inst getName]]} { lappend trunk_cells [$inst getName] }
 }
 set_dont_touch [get_cells $trunk_cells]
 

@@ -9,20 +9,19 @@ flow_read_sdc [flow_env FLOW_SDC]
 set_wire_rc -clock -layers {M6 M7}
 estimate_parasitics -placement
 
-# Partition latency from its view, as in the tree step
-proc clock_tree_path {lib kind} {
-    set source [open $lib]
-    set text [read $source]
-    close $source
-    set start [string first {pin("clk")} $text]
-    set at [string first "timing_type : $kind" $text $start]
-    if {$start < 0 || $at < 0} { error "$lib has no $kind at clk" }
-    regexp -start $at {cell_rise\([^)]*\) \{\s*values\("([0-9.]+),} $text -> value
-    return $value
+# Partition latency, measured on the routed partition
+set inside {}
+set source [open [flow_env STAGE_CLOCK_$corners]]
+foreach line [split [read $source] \n] {
+    if {[regexp {^(mean|min|max) ([0-9.]+)$} $line -> key value]} { dict set inside $key $value }
 }
-set view [flow_env MACRO_LIBERTY_$corners [flow_env MACRO_LIBERTY]]
-set inside_min [clock_tree_path $view min_clock_tree_path]
-set inside_max [clock_tree_path $view max_clock_tree_path]
+close $source
+foreach key {mean min max} {
+    if {![dict exists $inside $key]} { error "the partition's clock file at $corners gives no $key" }
+}
+set inside_min [dict get $inside min]
+set inside_max [dict get $inside max]
+set inside_mean [dict get $inside mean]
 
 set report [open $build_dir/$step.clock_$corners.rpt w]
 puts $report "# Clock arrivals at $corners on $step, late rising edge, ps; written by clock_report.tcl"
@@ -31,7 +30,7 @@ set pins {}
 foreach name [lsort -dictionary [flow_instances_of emlu_stage]] {
     set arrival [get_property [get_pins $name/clk] arrival_max_rise]
     lappend pins $arrival
-    puts $report [format "%-10s %9.1f %9.1f" $name $arrival [expr {$arrival + ($inside_min + $inside_max) / 2}]]
+    puts $report [format "%-10s %9.1f %9.1f" $name $arrival [expr {$arrival + $inside_mean}]]
 }
 set low [tcl::mathfunc::min {*}$pins]
 set high [tcl::mathfunc::max {*}$pins]

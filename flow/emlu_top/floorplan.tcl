@@ -28,8 +28,11 @@ set stage_height [microns [$stage_master getHeight]]
 # next to u_stage0 under the north strip. The side margins of 3.024 um and the 8.64 um channel
 # between the columns are whole numbers of sites and of M5 tracks, so the partitions' M5 pins
 # stay on the top's tracks. Each partition takes a slot of whole rows that leaves at least 4 um
-# of channel (15 rows, 4.05 um). The south strip (190 rows, 51.3 um) carries the 1,108 chain
-# bits from u_stage3 across to u_stage4 on M2, M4 and M6. The north strip holds nearly all of
+# of channel (15 rows, 4.05 um). The south strip carries the 1,108 chain bits from u_stage3
+# across to u_stage4. M2 serves the repeaters' pins, so the bits take M4 and M6, 36.5 tracks
+# per um together, or 30.4 um at full use. A further 40% is left to the repeaters' own wires,
+# the supply stacks from the rails to the M7 straps and the router's detours, hence 190 rows
+# (51.3 um). The north strip holds nearly all of
 # the top's cells: 480 rows (129.6 um) give them room to spread out where the return path turns
 # west, and the 1,089 result pins more than the 96 um of east edge that they need on M4 and M6.
 set side_margin 3.024

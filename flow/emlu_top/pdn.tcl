@@ -25,6 +25,12 @@ foreach {shift first} {5.0 0 -5.0 1} {
         -offset [expr {$first * $reserve_period + $shift - ($strap_width + $strap_spacing) / 2}] \
         -number_of_straps $reserve_stripes
 }
+# The rows between the columns lie on the middle period boundary, 5 um from either pair, and
+# carry the clock trunk's taps, so a third pair in that band stands right over them.
+set middle_boundary [expr {round($die_width / 2 / $reserve_period) * $reserve_period}]
+add_pdn_stripe -grid top -layer M7 -width $strap_width -spacing $strap_spacing -starts_with POWER \
+    -pitch $reserve_period -offset [expr {$middle_boundary - ($strap_width + $strap_spacing) / 2}] \
+    -number_of_straps 1
 add_pdn_connect -grid top -layers {M1 M2}
 # The stacks from the rails keep their V6 cuts 78 nm apart, as at the partitions below.
 add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.078 0.078}

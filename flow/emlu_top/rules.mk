@@ -47,10 +47,13 @@ $(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.def $(TOP_DIR)/3_place.v &: $(STAMPS)/
 # Both steps repair setup at the slow corner and hold at the fast one in one session, each
 # corner with the partition's own view.
 TOP_REPAIR_CORNERS := SS FF
-TOP_CORNER_VIEWS := $(STAGE_DIR)/emlu_stage_SS.lib $(STAGE_DIR)/emlu_stage_FF.lib
+TOP_CORNER_VIEWS := $(STAGE_DIR)/emlu_stage_SS.lib $(STAGE_DIR)/emlu_stage_FF.lib \
+    $(STAGE_DIR)/emlu_stage_clock_SS.txt $(STAGE_DIR)/emlu_stage_clock_FF.txt
 
 $(TOP_DIR)/%: export MACRO_LIBERTY_SS := $(STAGE_DIR)/emlu_stage_SS.lib
 $(TOP_DIR)/%: export MACRO_LIBERTY_FF := $(STAGE_DIR)/emlu_stage_FF.lib
+$(TOP_DIR)/%: export STAGE_CLOCK_SS := $(STAGE_DIR)/emlu_stage_clock_SS.txt
+$(TOP_DIR)/%: export STAGE_CLOCK_FF := $(STAGE_DIR)/emlu_stage_clock_FF.txt
 
 $(eval $(call content_stamp,emlu_top.cts,$(TOP_DIR)/3_place.odb $(TOP_SDC) $(TOP_FLOW) $(TOP_CORNER_VIEWS) \
     flow/emlu_top/clock.tcl,$(PNR_VERSION) $(TOP_REPAIR_CORNERS) $(LIBERTY_FF)))
