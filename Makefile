@@ -168,13 +168,20 @@ $(STAGE_DIR)/final.png: $(STAGE_DIR)/5_route.def scripts/routed_picture.tcl
 	    || { tail -5 $(STAGE_DIR)/logs/final_png.log; exit 1; }
 	@test -s $@
 
+# Picture of the placed partition
+$(STAGE_DIR)/place.png: $(STAGE_DIR)/3_place.def scripts/layout_picture.tcl
+	@PICTURE_LEFS='$(STAGE_LEF_FILES)' PICTURE_DEF=$< PICTURE_RESOLUTION=0.25 PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -exit scripts/layout_picture.tcl > $(STAGE_DIR)/logs/place_png.log 2>&1 \
+	    || { tail -5 $(STAGE_DIR)/logs/place_png.log; exit 1; }
+	@test -s $@
+
 synth-stage: $(STAGE_DIR)/1_synth.v
 floorplan-stage: $(STAGE_DIR)/2_floorplan.odb
 place-stage: $(STAGE_DIR)/3_place.odb
 cts-stage: $(STAGE_DIR)/4_cts.odb
 route-stage: $(STAGE_DIR)/5_route.odb
 gds-stage: $(STAGE_GDS)
-picture-stage: $(STAGE_DIR)/final.png
+picture-stage: $(STAGE_DIR)/final.png $(STAGE_DIR)/place.png
 views-stage: $(STAGE_VIEWS)
 equiv-stage: $(STAGE_DIR)/equiv/pass
 

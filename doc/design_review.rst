@@ -206,3 +206,77 @@ below. Each held for the plan as written.
        configuration packet only from the head of the one FIFO, so it sees
        a write only after every earlier lookup has had its first pass.
      - bench run ``test=order_link``
+
+Review of the two-column floorplan
+----------------------------------
+
+The two-column floorplan and its first whole sign-off run were read again
+against the specification and the plan. Findings L1, L2 and L3 were raised
+as serious, L4 as serious and ruled, L5 as moderate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - The partition's outline was chosen, not derived: core 22,927 um² for
+       10,367 um² of cells, taps and SRAMs is 45.2%, against 48%. At the
+       same width the core must be 21 to 30 rows shorter.
+     - serious
+     - The floorplan reads the SRAM sizes from their masters and takes 468
+       core rows, derived in the plan's Partition area section from the
+       routed area at 48%. The outline is 170.64 x 127.44 um (21,746 um²,
+       48.4% routed), and the top shrinks to 355.97 x 702.81 um. No cell was
+       added to reach it.
+     - the partition's whole sign-off run (``die_area_um2`` goal); the
+       floorplan check's utilization
+   * - L2
+     - The top's registers branched from the partitions' clock at the mux,
+       so a top register and a partition register shared only the path to
+       the mux. 5% derate on 650 to 880 ps of unshared clock path alone
+       costs 60 to 85 ps, and the flat spread was 260.9 ps at SS.
+     - serious
+     - The top's register tree hangs on the trunk's row 0 through a tap of
+       its own, and is grown from the north strip (the mux stands at the
+       registers' centre while the builder works). The builder's buffers
+       from the west edge and the eleven delay buffers ahead of the trunk
+       are gone; the registers are balanced to the partitions' mean register
+       arrival measured on the routed partition.
+     - ``make check-flat-timing`` (skew between joined registers and spread,
+       SS and FF, both modes)
+   * - L3
+     - The 51.3 um south strip is wider than a 12 um channel.
+     - serious, ruled
+     - The 12 um limit is for the gaps between neighbouring partitions (4.05
+       and 8.64 um). The south strip lies between the partitions and the die
+       edge and is a routing strip of the top. Its height is derived in the
+       plan's Top section from the 1,108 tracks that the turn needs.
+     - the plan's derivation; the top's global-route congestion
+   * - L4
+     - The interface said that every register sees the reset at the same
+       edge. Read so, the input logic resets at edge 3 while
+       ``parser_ready`` is still 1 until edge 4.
+     - serious, ruled (the design holds)
+     - The interface's Reset section now gives the edge at which each part
+       enters and leaves reset. The input logic is in reset from edge 5,
+       one edge after ``parser_ready`` falls.
+     - the bench's assertions ``no_transfer_in_input_reset`` and
+       ``no_result_in_input_reset`` in every run, reset runs included
+   * - L5
+     - Hold was repaired, not prevented: 4,265 hold buffers in the
+       partition and 20,097 at the top, and the partition's hold margin at
+       sign-off (+3.1 ps) is below the 4 to 6 ps that a block loses when
+       timed flat. The floorplan typed the SRAM sizes.
+     - moderate
+     - Scan chains are ordered leaf by leaf after the tree (scan hops
+       794 to 83 buffers), the partition's tree uses SLVT buffers, the chain
+       inputs' budget counts the measured pin skew, and the routed repair
+       keeps 10 ps of hold in the partition. The top's register tree moved
+       onto the trunk. Port paths still hold most of the buffers (see
+       the hold counts in Checks and results).
+     - ``make check-hold-count``; the partition's whole sign-off run

@@ -117,48 +117,74 @@ pipeline flops (SDFHx1, 0.36 um²)        7,010         2,555
 other cells after synthesis              8,900         about 550
 =======================================  ============  ==========================
 
-The outline is 170.64 x 137.16 um. The SRAMs must stand upright (R0 or MY),
-because a finFET layout may be mirrored or turned by 180 degrees but never by
-90, so the 84 um banks set the height: one row of five SRAMs across the
-middle, with a register band of about 25 um along each of the north and
-south edges. The width then follows from the area at 48% utilization, and it
-still takes the chain pins (below). The banks' pin edges face logic columns:
-bank 0 faces the west column, banks 1 and 2 face the compare column in the
-middle from both sides, and bank 3 and the action SRAM face the east column.
-Placed, the partition reaches about 44% utilization; the clock tree and hold
-buffers add a few points after placement, so the finished partition is judged
-against the 48% target.
+The SRAMs must stand upright (R0 or MY), because a finFET layout may be
+mirrored or turned by 180 degrees but never by 90. The floorplan reads their
+sizes from the masters: the 84 um banks and their keep-outs take 320 rows
+across the middle of the block. The chain pins (below) fix the width at
+170.64 um, 168.48 um of core, so the height is the free dimension and follows
+from the 48% utilization. At the earlier outline the routed partition held
+10,367 um² of cells, taps and SRAMs, so the core needs
+10,367 / 0.48 = 21,598 um², or 128.2 um of core height. We took 470 rows
+(126.9 um), since ordering the scan chains along the clock leaves and the
+new input budget were to remove some of the hold buffers. Routed at 470
+rows, the partition held 10,218 um², or 47.8%, so the core was cut to 468
+rows (126.36 um). That leaves a register band of 74 rows (20.0 um) along
+each of the north and south edges. With two rows of end caps at each edge
+the outline is 170.64 x 127.44 um (21,746 um²). Routed, the partition holds
+10,302 um², or 48.4% of its core.
+The banks' pin edges face logic columns: bank 0 faces the west column, banks
+1 and 2 face the compare column in the middle from both sides, and bank 3
+and the action SRAM face the east column.
 
 Partition pins
 ~~~~~~~~~~~~~~
 
 Each partition has 1,108 chain inputs on its north edge and 1,108 chain
-outputs on its south edge, on M5 at a pitch of 0.144 um (three tracks), in
+outputs on its south edge, on M5 and M3 by turns at a pitch of 0.144 um, in
 bit order over 160 um of the 170.64 um edge. The same bit sits at the same x
 on both edges, so partitions stacked in a column join pin to pin across the
 4 um channels, mirrored ones too. Each scan input stands in the middle of its
 eighth of the edge, above the slice of flops that its chain takes.
 
+The top's router reaches each pin from outside and may jog within 0.2 um of
+the edge, where only the flat layout sees both levels' wires. So the
+partition keeps its own wires out of the outer 0.28 um on M2 to M6, except on
+each pin's own column (0.075 um each side on M5, whose wide-wire spacing is
+0.072 um). The pins reach only 0.15 um in, so the top sees each pin's whole
+shape on its side of that 0.2 um line, and the partition reaches it straight
+down its column.
+
 Top
 ~~~
 
-The unit is 355.97 x 741.69 um, about 2:1. The partitions stand in two
-columns of four with an 8.64 um channel between the columns and 3.02 um
-margins at the sides. From north to south the unit holds a 129.6 um strip
-for the top's own logic, four rows of partitions with three channels of
-4.05 um, and a 51.3 um strip at the south::
+The unit is 355.97 x 702.81 um (250,178 um², height over width 1.97). The
+partitions stand in two columns of four with an 8.64 um channel between the
+columns and 3.02 um margins at the sides. From north to south the unit holds
+a 129.6 um strip for the top's own logic, four rows of partitions with three
+channels of 4.05 um, and a 51.3 um strip at the south::
 
-    129.6 + 4 x 137.16 + 3 x 4.05 + 51.3 = 741.69 um
+    129.6 + 4 x 127.44 + 3 x 4.05 + 51.3 = 702.81 um
+
+The 12 um channel limit applies to the gaps between neighbouring partitions,
+which are 4.05 um within a column and 8.64 um between the columns. The north
+and south strips lie between the partitions and the die edge and are the
+top's own routing strips.
 
 The north strip holds nearly all of the top's cells. With 96 um the cells
 took 77.5% of the rows and the routing congested where the return path turns
 west; with 129.6 um they take 73.3% after routing. The result pins need at least
 96 um of east edge: 1,089 pins fit on M4 and M6 together (2,000 M4 slots at 0.048 um
 and 1,500 M6 slots at 0.064 um, less the supply straps), where M4 alone would
-not. The south strip carries the chain from ``u_stage3`` across to
-``u_stage4``: every one of the 1,108 bits moves east by 179.28 um, so all of
-them cross the middle of the strip, and M2, M4 and M6 at half use give about
-32 tracks per um of height.
+not.
+
+The south strip carries the chain from ``u_stage3`` across to ``u_stage4``:
+every one of the 1,108 bits moves east by 179.28 um, so all of them cross
+the middle of the strip and each needs a horizontal track there. M2 serves
+the repeaters' pins, so the bits take M4 (20.8 tracks per um) and M6 (15.6
+tracks per um). At full use that is 1,108 / 36.5 = 30.4 um. We leave 40% to
+the repeaters' own wires, the supply stacks from the rails to the M7 straps
+and the router's detours, so the strip is 30.4 / 0.6 = 50.6 um, rounded up
+to 190 rows (51.3 um). The global route's congestion in the strip checks it.
 
 M7 runs north to south and is the only layer that the top has over the
 partitions. The unit is 355.97 um wide, which gives 5,562 M7 tracks at
@@ -179,7 +205,7 @@ north strip        parser pins on the west edge, input register, decoder,
                    east edge on M4 and M6
 partitions         west column ``u_stage0`` (north) to ``u_stage3`` in R0,
                    east column ``u_stage4`` (south) to ``u_stage7`` in MX,
-                   170.64 x 137.16 um, chain pins aligned in each column
+                   170.64 x 127.44 um, chain pins aligned in each column
 channels           partition reset registers, clock tree taps; the clock
                    trunk in the channel between the columns
 south strip        the chain's turn from ``u_stage3`` to ``u_stage4``
@@ -220,13 +246,23 @@ the columns: the root in that channel reaches the channels above rows 1 and
 partitions of its row, the west one at the centre of its north edge and the
 east one at the centre of its south edge, which is where the mirrored
 partition has its ``clk`` pin. Every pin thus sees the same wire from the
-root. The north strip's registers hang on a branch that is balanced to a
-partition's internal latency.
+root. The north strip's registers hang on the row of ``u_stage0`` and
+``u_stage7``: a tap beside that row's node drives the root of their own tree,
+so they share the mux, the head, root, half and row buffers with those two
+partitions. The tree builder grows that tree while the mux stands at the
+registers' centre, so that it starts in the north strip, and the string of
+buffers that it would draw from the west edge is not built. The top's
+registers are balanced to the partitions' registers: the partition's views
+step measures the mean arrival after its ``clk`` pin on the routed tree
+(174.9 ps at SS), and delay buffers go in at the register tap or at each
+partition tap until the means meet within half a buffer.
 
-Hold between partitions is budgeted once. Each partition's constraints give
-``in_*`` a minimum input delay equal to the upstream clock-to-output at FF less
-the allowed skew, so every partition pads its own inputs and the top needs no
-hold buffers in the channels.
+Hold between partitions is budgeted once. Each output keeps 36 ps after the
+mean arrival at FF, and each partition's constraints give ``in_*`` a minimum
+input delay of 21 ps, that 36 ps less 15 ps of skew between neighbouring
+partitions' pins. The trunk holds the eight pins within a few ps, and the
+rest covers the derate on its unshared part. So every partition pads its own
+inputs and the top needs no hold buffers in the channels.
 
 ``rst_n`` passes a two-stage synchronizer, which asserts at once and releases
 on the clock, and then two plain flops, so that its assertion is synchronized

@@ -76,8 +76,8 @@ twelve levels of logic. It is within the 47 ps allowed at placement, and
 decoding the returning pass per table in the south cycle would remove it.
 Both levels met the placement target of -47 ps.
 
-The placed layouts are drawn in ``doc/images/emlu_stage_place.png`` and
-``doc/images/emlu_top_place.png``.
+The placed layouts of this run were drawn in ``doc/images/emlu_stage_place.png``
+and ``doc/images/emlu_top_place.png``, which now show later runs.
 
 Not run here: clock trees, routing, extraction and hold at FF with real
 clocks. Their records follow in the back-end runs.

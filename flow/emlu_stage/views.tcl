@@ -50,6 +50,10 @@ close $sink
 
 write_timing_model -library_name emlu_stage_$corner -cell_name emlu_stage $build_dir/emlu_stage_[string toupper $corner].lib
 if {$corner eq "ss"} {
+    # The edge keep-out is this block's own rule, and the top keeps its wires inside the same
+    # strip by a blockage of its own. Left in the abstract, it covered the pins' neighbours on
+    # M4 and M6 and the top's router shorted its vias at the pins into it.
+    foreach obstruction [[ord::get_db_block] getObstructions] { odb::dbObstruction_destroy $obstruction }
     write_abstract_lef $build_dir/emlu_stage.lef
     write_verilog $build_dir/emlu_stage.v
     write_sdc $build_dir/emlu_stage.sdc

@@ -305,9 +305,10 @@ source [file join [file dirname [info script]] pdn.tcl]
 
 # Partition layers
 # The partitions route on M1 to M6 and the top has only M7 over them. Their abstracts block just
-# what they have drawn so far, so the top blocks the six layers itself once the grid is in. M2
-# to M6 stop 0.2 um short of the north and south edges, where the chain pins are reached and
-# the router may need a via or a jog right at a pin.
+# what they have drawn, so the top blocks the six layers itself once the grid is in. M2 to M6
+# stop 0.2 um short of the north and south edges, where the chain pins are reached and the
+# router may need a via or a jog right at a pin. A partition keeps its own wires out of its
+# outer 0.28 um on those layers, except on each pin's own column.
 foreach name $stages {
     set box [[$block findInst $name] getBBox]
     foreach level {1 2 3 4 5 6} {

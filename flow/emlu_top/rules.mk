@@ -89,11 +89,19 @@ $(TOP_GDS): $(STAMPS)/emlu_top.gds.md5
 	    --lef $(TOP_LEF_FILES) --gds $(TOP_CELL_GDS) --block $(STAGE_DIR)/emlu_stage.gds --out $@ \
 	    > $(TOP_DIR)/logs/gds.log 2>&1 || { tail -20 $(TOP_DIR)/logs/gds.log; exit 1; }
 
-# Picture of the routed top
-$(TOP_DIR)/final.png: $(TOP_DIR)/6_repair.def scripts/layout_picture.tcl
+# Pictures of the placed and the routed top
+# The routed picture shows the top's own cells and its signal and clock wires in the strips and
+# channels, and the partitions as their abstracts.
+$(TOP_DIR)/final.png: $(TOP_DIR)/6_repair.def scripts/routed_picture.tcl
 	@PICTURE_LEFS='$(TOP_LEF_FILES)' PICTURE_DEF=$< PICTURE_RESOLUTION=0.5 PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
-	    openroad -exit scripts/layout_picture.tcl > $(TOP_DIR)/logs/final_png.log 2>&1 \
+	    openroad -exit scripts/routed_picture.tcl > $(TOP_DIR)/logs/final_png.log 2>&1 \
 	    || { tail -5 $(TOP_DIR)/logs/final_png.log; exit 1; }
+	@test -s $@
+
+$(TOP_DIR)/place.png: $(TOP_DIR)/3_place.def scripts/layout_picture.tcl
+	@PICTURE_LEFS='$(TOP_LEF_FILES)' PICTURE_DEF=$< PICTURE_RESOLUTION=0.5 PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -exit scripts/layout_picture.tcl > $(TOP_DIR)/logs/place_png.log 2>&1 \
+	    || { tail -5 $(TOP_DIR)/logs/place_png.log; exit 1; }
 	@test -s $@
 
 synth-top: $(TOP_DIR)/1_synth.v
@@ -103,7 +111,7 @@ cts-top: $(TOP_DIR)/4_cts.odb
 route-top: $(TOP_DIR)/5_route.odb
 repair-top: $(TOP_DIR)/6_repair.odb
 gds-top: $(TOP_GDS)
-picture-top: $(TOP_DIR)/final.png
+picture-top: $(TOP_DIR)/final.png $(TOP_DIR)/place.png
 
 # The sign-off command's early run: constraints and taps on the placed DEF
 early-top: $(TOP_DIR)/3_place.def
