@@ -33,3 +33,6 @@ two-column-3-top,emlu_top,route,+41.4,0,-35.8,227 edges,91,,,slot register above
 two-column-4-top,emlu_top,eco,+70.4,0,+8.5,,68,,,no rows in channels; 130 um north strip; partition run d; routed ECO stage
 two-column-5-top,emlu_top,eco,+60.7,0,+6.1,,77,,,two strap pairs a band; flow figures; sign-off run follows
 signoff-two-column-top,emlu_top,sign-off (whole with deck),+56.1,0,+13.1,,92 routing; 8 deck; 19 LVS shorts,5885,,SIGNOFF FAIL (lvs not pending at the run's start); open routing ir (8.91% at the rows between the columns) drc; levels and slack pass; power 476.0 mW
+outline48-1-stage,emlu_stage,route,+78.1,0,+14.8,,0,10297,,470 core rows; pins 0.42 um; edge keep-out; SLVT tree; chains by leaf; hold 3308 buffers
+outline48-2-stage,emlu_stage,route,+69.3,0,+13.7,,0,10302,24570,468 core rows (48.4%); pins 0.15 um; hold 2769 buffers (233.0 um2)
+signoff-outline48-stage,emlu_stage,sign-off (whole with deck),+83.6,0,+13.6,,0,10302,,SIGNOFF PASS at 87258d9; die 21746 um2; power 56.9 mW
