@@ -164,8 +164,19 @@ set of RC rules. For each mode and corner it reports:
 - the worst hold slack through the inputs of each partition (``in_*`` and
   ``scan_in``) and through the outputs of ``u_stage7``;
 - the clock skew between registers joined by paths, at setup and at hold,
-  which must stay within 100 ps, and, for reference, the spread of the clock
-  arrival over all registers;
+  which must stay within 100 ps. It is the timer's own skew report, with the
+  common path and the clock uncertainty taken as the timer takes them. The
+  clock gates' enable checks are left out of it, because a gate is a cell of
+  the tree and reaches its clock a subtree ahead of the registers behind it
+  (up to 200 ps); those checks stay in the setup and hold figures;
+- the spread of the clock arrival over all registers and SRAMs, which must
+  also stay within 100 ps. The timer's latency report takes the earliest
+  arrival with the early derate and the latest with the late one (5% of the
+  whole insertion each way, with no common path). Every cell and net of the
+  tree carries the same derate, so the script takes both arrivals back to
+  their underated values and judges their difference, and prints the
+  derated figure beside it. It fails if the SDC does not set exactly these
+  derates;
 - for reference, the worst setup and hold slack of the paths that start and
   end inside each partition. The kit's scan flops check hold at ``SI``
   whatever ``scan_en`` holds, so the functional run leaves the ``SI`` pins

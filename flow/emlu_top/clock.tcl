@@ -235,6 +235,11 @@ proc stage_arrival {file} {
 }
 set internal [stage_arrival [flow_env STAGE_CLOCK_SS]]
 
+# Routed, the registers' tree comes out faster than this step's estimate, against the trunk and
+# the partitions: flat timing of run closure-1-top put the top's registers 33 ps ahead of the
+# partitions' mean at SS where this step had them level. The balance aims that much later.
+set routing_allowance 33.0
+
 proc mean_arrival {pins} {
     set sum 0.0
     foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
@@ -268,7 +273,7 @@ set added 0
 set step 0.0
 while 1 {
     estimate_parasitics -placement
-    set gap [expr {[mean_arrival $flop_pins] - [mean_arrival $stage_pins] - $internal}]
+    set gap [expr {[mean_arrival $flop_pins] - $routing_allowance - [mean_arrival $stage_pins] - $internal}]
     puts [format "Clock: %d delay steps, registers %.1f ps off the partitions' registers" $added $gap]
     if {$added == 1} { set step [expr {abs($gap - $last_gap)}] }
     if {$added > 0 && abs($gap) <= $step / 2} break
