@@ -355,6 +355,8 @@ Check                        Bad input                                          
 ``check-targets``            top with ``u_stage7`` moved 10 um south                 14.05 um channel
 ``check-targets``            top with one M7 wire on a reserved track                1 track on the reserve
 ``check-flat-timing``        placed netlists without parasitics                      fails, as designed
+``check-flat-timing``        routed ``closure-1`` top (registers 33 ps early)        hold skew 117.6 ps
+``check-flat-timing``        top SDC with an early net derate of 0.97                fails, derates differ
 ``check-ir-estimate``        the earlier layout's top, one strap pair in each band   2.20% on each rail
 ``check-hold-count``         the partition's placed database, before hold repair     fails, no hold buffer
 bench, input logic reset     ``parser_ready``'s reset one register later             "a packet crossed the link

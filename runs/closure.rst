@@ -1,0 +1,131 @@
+Closure of the two-column floorplan
+===================================
+
+These runs took both levels of the two-column floorplan towards sign-off:
+the partition outline at 48% utilization, the top's routing at the chain
+pins, the top's IR drop at the rows between the columns, the clock across
+the hierarchy and the hold buffers. Each layout run is one call of the flow
+at eight threads (partition) or four (top), from the step that changed.
+
+Partition outline
+-----------------
+
+The partition was 170.64 x 137.16 um at 45.2%. The height is the free
+dimension, so the floorplan now reads the SRAM sizes from their masters and
+takes its core rows from the plan's derivation.
+
+================  =========  ================  =========  =======  ========  ============
+Run               Core rows  Cells and SRAMs   Util.      Setup    Hold      Hold buffers
+================  =========  ================  =========  =======  ========  ============
+upright-d-stage   504        10,367 um²        45.2%      +88.5    +3.1      4,265
+outline48-1       470        10,297 um²        48.2%      +78.1    +14.8     3,308
+outline48-2       470        10,218 um²        47.8%      --       --        --
+outline48-3       468        10,302 um²        48.4%      +69.3    +13.7     2,769
+================  =========  ================  =========  =======  ========  ============
+
+Slacks are in ps, from the flow's last report; ``upright-d-stage`` gives its
+sign-off figures. Run 1 had chain pins 0.42 um deep, runs 2 and 3 pins of
+0.15 um (below). The shorter pins changed the routing and left the block at
+47.8%, so two rows went (run 3).
+
+Run 3 was signed off whole, with the deck (``signoff-outline48-stage``):
+SIGNOFF PASS, setup +83.6 ps, hold +13.6 ps, die 21,746 um², 56.9 mW.
+
+Hold at its cause
+-----------------
+
+``make check-hold-count`` sorted the partition's 4,265 hold buffers at the
+earlier layout: 3,333 on port paths (2,864 on ``in_vector`` into
+``vector_q1``), 794 on scan hops, 73 at the SRAMs, 65 between gated
+branches. Three changes went in:
+
+- The scan chains are ordered leaf by leaf after the tree is built. Hops
+  between leaves fell from 2,396 to 248, and the shift mode's hold buffers
+  from 794 to 83 to 98 across the runs.
+- The partition's tree is built from SLVT buffers. On the 470-row outline
+  the builder had mixed LVT and RVT buffers at 278 to 285 ps of latency, and
+  5% derate on that latency costs hold at every port. With SLVT it is 187 to
+  197 ps.
+- The chain inputs' minimum delay is 21 ps instead of 1 ps: every output
+  keeps 36 ps after the mean arrival, and the skew allowed between
+  neighbouring partitions' pins was 35 ps. The new trunk holds the pins
+  within a few ps, so 15 ps is allowed. Flat timing checks every boundary.
+
+A fourth change was tried and taken back: the input registers' clock gate
+one tree level early and the output registers' one buffer late. The port
+buffers moved onto the copies behind those registers (651 buffers from
+``vector_q1`` to ``vector_q2``, 485 from ``vector_q5`` to ``vector_q6``),
+and the total rose from 3,308 to 3,350.
+
+The routed repair now keeps 10 ps of hold in the partition, since a block
+loses 4 to 6 ps when timed flat. Port paths still hold most of the
+partition's buffers (2,535 of 2,769), because the port budgets count from
+the mean arrival without a common path, so 5% derate on about 115 ps of
+tree at FF stands against them.
+
+Chain pins at the top
+---------------------
+
+At commit ``c3813ce`` the top's sign-off showed 92 routing markers at the
+partitions' chain pins: the partition's own wires ran 24 nm beside a pin,
+inside the 0.2 um strip where the top may jog. The partition now keeps its
+wires out of its outer 0.28 um on M2 to M6, except on each pin's own column.
+
+========================================  ===============================
+Top layout                                Markers after detailed routing
+========================================  ===============================
+``c3813ce``                               75 (92 in sign-off)
+pins 0.42 um, keep-out in the abstract    355
+pins 0.15 um, keep-out in the abstract    349
+as above, top blocks M2, M4, M6 fully     621
+pins 0.15 um, keep-out left out           0
+========================================  ===============================
+
+With pins 0.42 um deep, the top's router took access points beyond 0.2 um,
+inside its own blockage over the partition. With the keep-out in the
+partition's abstract, M4 and M6 beside every pin were blocked and the
+router shorted its vias at the pins into the abstract. The keep-out is the
+partition's own rule, so the views step now drops it before writing the
+abstract, and the top keeps its 0.2 um blockage inset.
+
+Clock across the hierarchy
+--------------------------
+
+At ``c3813ce`` the top's register tree hung on the clock mux at the west
+edge, and the builder ran it over 500 ps of buffers to the north strip.
+Eleven delay buffers ahead of the trunk then held the partitions back to
+match, for 920 ps of insertion at SS and 260.9 ps of flat spread.
+
+The register tree now hangs on the trunk's row 0 through a tap of its own.
+The builder grows it while the mux stands at the registers' centre, and its
+buffers from the west edge and in front of the mux are removed. The balance
+aims at the partition's mean register arrival measured on the routed
+partition (175.0 ps at SS).
+
+===========================  ==========  ==========  ==========
+Tree step, SS                c3813ce     closure-1   closure-2
+===========================  ==========  ==========  ==========
+partition pins               748         412         334
+top registers, mean          935         586         555
+delay steps                  11          5           2
+spread, estimate             53.6        56.5        79.5
+===========================  ==========  ==========  ==========
+
+Flat timing of ``closure-1`` (SS, ps) showed the routed register tree
+faster than the step's estimate against the trunk: the top's registers
+arrived at 509 to 551 ps and the partitions' at 540 to 592 ps. Between
+joined registers the worst setup skew was 199.4 ps, from ``u_stage7`` to
+the clock gate of the south register (a gate reaches its clock a subtree
+ahead of its registers), and 115.6 ps without the gates. The worst hold
+skew was 125.6 ps, from ``stage2_reset_q`` to ``u_stage2``. The spread of
+the arrival was 99.9 ps at SS and 60.3 ps at FF, taken back to underated
+values; the timer's latency report, which sets early against late derate
+on the whole insertion, gives 151.3 ps. ``closure-2`` aims the top's
+registers 33 ps later.
+
+IR drop
+-------
+
+The strap pairs stood 5 um either side of each period boundary, and none
+crossed the rows between the columns (8.91% at ``c3813ce``). A third pair now
+stands on the middle boundary, right over those rows.
