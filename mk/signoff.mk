@@ -9,5 +9,6 @@ signoff:
 	$(MAKE) signoff-stage
 	$(MAKE) signoff-top
 	$(MAKE) -k checks check-flat-timing check-ir-estimate \
-	    CHECK_STAGE_NETLIST=$(STAGE_DIR)/5_route.v TARGETS_TOP_DEF=$(TOP_DIR)/6_repair.def \
+	    CHECK_STAGE_NETLIST=$(STAGE_DIR)/5_route.v TARGETS_STAGE_DEF=$(STAGE_DIR)/5_route.def \
+	    TARGETS_TOP_DEF=$(TOP_DIR)/6_repair.def \
 	    SCAN_STAGE_NETLIST=$(STAGE_DIR)/5_route.v SCAN_TOP_NETLIST=$(TOP_DIR)/6_repair.v
