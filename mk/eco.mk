@@ -1,0 +1,113 @@
+# ECO revision emlu_top_eco: the result bus on the north edge, made from the base top's final
+# routed database
+
+.PHONY: eco-revision signoff-eco check-eco-cells check-eco-clock equiv-eco clean-eco
+
+# The base top and the partition's views. Both folders may point elsewhere while the revision
+# is developed against a base that was built apart.
+ECO_BASE_DIR ?= $(TOP_DIR)
+ECO_STAGE_DIR ?= $(STAGE_DIR)
+ECO_STAGE_REPORT ?= $(BUILD)/signoff_stage/report.json
+ECO_DIR := $(BUILD)/emlu_top_eco
+ECO_THREADS ?= 4
+ECO_SDC := constraints/emlu_top_eco_func.sdc
+ECO_FLOW := flow/lib.tcl flow/emlu_top/setup.tcl flow/emlu_top_eco/result_north.tcl tools/hooks/routed_repair.tcl \
+    tools/hooks/eco_repair.tcl
+ECO_CORNERS := SS FF
+ECO_LEF_FILES := $(KIT_LEF)/asap7_tech_1x_201209.lef \
+    $(foreach vt,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(ECO_STAGE_DIR)/emlu_stage.lef
+ECO_STAGE_VIEWS := $(ECO_STAGE_DIR)/emlu_stage.lef $(ECO_STAGE_DIR)/emlu_stage_SS.lib \
+    $(ECO_STAGE_DIR)/emlu_stage_FF.lib
+ECO_BASE := $(ECO_BASE_DIR)/6_repair.odb
+
+$(ECO_DIR)/%: export FLOW_BUILD_DIR := $(ECO_DIR)
+$(ECO_DIR)/%: export FLOW_THREADS := $(ECO_THREADS)
+$(ECO_DIR)/%: export FLOW_SDC := $(ECO_SDC)
+$(ECO_DIR)/%: export LEF_FILES := $(ECO_LEF_FILES)
+$(ECO_DIR)/%: export MACRO_LIBERTY := $(ECO_STAGE_DIR)/emlu_stage_SS.lib
+$(ECO_DIR)/%: export MACRO_LIBERTY_SS := $(ECO_STAGE_DIR)/emlu_stage_SS.lib
+$(ECO_DIR)/%: export MACRO_LIBERTY_FF := $(ECO_STAGE_DIR)/emlu_stage_FF.lib
+
+# Stage 7: result pins to the north edge
+$(eval $(call content_stamp,emlu_top_eco.result_north,$(ECO_BASE) $(ECO_SDC) $(ECO_FLOW) $(ECO_STAGE_VIEWS),\
+    $(PNR_VERSION) $(ECO_CORNERS) $(ECO_THREADS) $(LIBERTY_FF)))
+
+$(ECO_DIR)/7_result_north.odb $(ECO_DIR)/7_result_north.def $(ECO_DIR)/7_result_north.v &: \
+    $(STAMPS)/emlu_top_eco.result_north.md5
+	$(call run_pnr,flow/emlu_top_eco/result_north.tcl,$(ECO_DIR)/logs/7_result_north.log,\
+	    FLOW_CORNERS='$(ECO_CORNERS)' ECO_BASE_DIR=$(ECO_BASE_DIR))
+
+# GDS and picture
+ECO_GDS := $(ECO_DIR)/emlu_top.gds
+$(eval $(call content_stamp,emlu_top_eco.gds,$(ECO_DIR)/7_result_north.def $(ECO_STAGE_DIR)/emlu_stage.gds \
+    scripts/merge_top_gds.py,$(ECO_LEF_FILES) $(TOP_CELL_GDS)))
+
+$(ECO_GDS): $(STAMPS)/emlu_top_eco.gds.md5
+	@echo "gds: $(ECO_DIR)/7_result_north.def -> $@"
+	@python3 scripts/merge_top_gds.py --def $(ECO_DIR)/7_result_north.def \
+	    --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(ECO_LEF_FILES) --gds $(TOP_CELL_GDS) \
+	    --block $(ECO_STAGE_DIR)/emlu_stage.gds --out $@ \
+	    > $(ECO_DIR)/logs/gds.log 2>&1 || { tail -20 $(ECO_DIR)/logs/gds.log; exit 1; }
+
+$(ECO_DIR)/final.png: $(ECO_DIR)/7_result_north.def scripts/layout_picture.tcl
+	@PICTURE_LEFS='$(ECO_LEF_FILES)' PICTURE_DEF=$< PICTURE_RESOLUTION=0.5 PICTURE_PNG=$@ \
+	    QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl > $(ECO_DIR)/logs/final_png.log 2>&1 \
+	    || { tail -5 $(ECO_DIR)/logs/final_png.log; exit 1; }
+	@test -s $@
+
+eco-revision: $(ECO_GDS) $(ECO_DIR)/final.png
+
+# Equivalence of the revision's netlist to the frozen RTL, with the partition as a black box
+# compared at its pins. The base's synthesis stages guide the proof. The fillers and taps, two
+# million lines of the netlist with no pin, are left out of the copy that the checker reads.
+# The top's job names the reset and holds scan_mode too, since without a reset the checker
+# found no relation between the registers.
+ECO_LOGIC_NETLIST := $(ECO_DIR)/7_result_north.logic.v
+ECO_EQUIV_JOB := tools/eqcheck_eco.job
+
+$(ECO_LOGIC_NETLIST): $(ECO_DIR)/7_result_north.v
+	@grep -v -E '^ *(FILLER|FILLERxp5|TAPCELL)_ASAP7_75t_[A-Z]+ [^ ]+ \(\);$$' $< > $@
+
+$(eval $(call content_stamp,emlu_top_eco.equiv,$(TOP_RTL) $(RTL_INC)/emlu_defs.vh $(ECO_LOGIC_NETLIST) \
+    $(ECO_BASE_DIR)/1_synth.v $(ECO_STAGE_DIR)/emlu_stage_SS.lib $(ECO_EQUIV_JOB),$(EQUIV_VERSION)))
+
+$(ECO_DIR)/equiv/pass: MACRO_LIBERTY := $(abspath $(ECO_STAGE_DIR)/emlu_stage_SS.lib)
+$(ECO_DIR)/equiv/pass: EQUIV_JOB := $(ECO_EQUIV_JOB)
+$(ECO_DIR)/equiv/pass: $(STAMPS)/emlu_top_eco.equiv.md5
+	$(call run_equiv,emlu_top,$(TOP_RTL),$(ECO_LOGIC_NETLIST),$(ECO_BASE_DIR)/1_synth.stages,$(@D),emlu_stage)
+
+equiv-eco: $(ECO_DIR)/equiv/pass
+
+# Snapshots of both databases for the limits of the revision: cells, clock network and, at
+# each corner, the clock arrivals on extracted wires
+ECO_CHECK_DIR := $(ECO_DIR)/checks
+ECO_CELL_BAR ?= 15
+eco_snapshot = $(call run_pnr,scripts/eco_snapshot.tcl,$(ECO_CHECK_DIR)/$(3).log,\
+    SNAPSHOT_DB=$(1) SNAPSHOT_OUT=$(ECO_CHECK_DIR)/$(2) $(4))
+eco_timed = SNAPSHOT_CORNER=$(1) SNAPSHOT_SDC=$(ECO_SDC) MACRO_LIBERTY_$(1)=$(ECO_STAGE_DIR)/emlu_stage_$(1).lib
+
+check-eco-cells: $(ECO_BASE) $(ECO_DIR)/7_result_north.odb
+	$(call eco_snapshot,$(ECO_BASE),base,base_cells)
+	$(call eco_snapshot,$(ECO_DIR)/7_result_north.odb,eco,eco_cells)
+	@python3 scripts/eco_cell_count --base $(ECO_CHECK_DIR)/base.cells.tsv --eco $(ECO_CHECK_DIR)/eco.cells.tsv \
+	    --bar $(ECO_CELL_BAR) | tee $(ECO_CHECK_DIR)/cells.log
+
+# One session for each database and corner, as in the base's own clock reports
+check-eco-clock: $(ECO_BASE) $(ECO_DIR)/7_result_north.odb
+	$(call eco_snapshot,$(ECO_BASE),base,base_SS,$(call eco_timed,SS))
+	$(call eco_snapshot,$(ECO_BASE),base,base_FF,$(call eco_timed,FF))
+	$(call eco_snapshot,$(ECO_DIR)/7_result_north.odb,eco,eco_SS,$(call eco_timed,SS))
+	$(call eco_snapshot,$(ECO_DIR)/7_result_north.odb,eco,eco_FF,$(call eco_timed,FF))
+	@python3 scripts/eco_clock_compare --base $(ECO_CHECK_DIR)/base --eco $(ECO_CHECK_DIR)/eco \
+	    --corners $(ECO_CORNERS) | tee $(ECO_CHECK_DIR)/clock.log
+
+# Whole sign-off run of the revision. Its levels check reads the partition's own whole run.
+ECO_SIGNOFF_VARS = -D base=$(ECO_BASE_DIR) -D eco=$(ECO_DIR) -D stage=$(ECO_STAGE_DIR) \
+    -D stage_report=$(ECO_STAGE_REPORT)
+
+signoff-eco: $(ECO_GDS) $(ECO_DIR)/7_result_north.def $(ECO_BASE_DIR)/6_repair.def $(ECO_BASE_DIR)/1_synth.v
+	signoff run signoff/emlu_top_eco.toml $(ECO_SIGNOFF_VARS) -j 4 --out $(BUILD)/signoff_eco
+
+clean-eco:
+	rm -rf $(ECO_DIR) $(STAMPS)/emlu_top_eco.*
