@@ -12,6 +12,7 @@ SYNTH_VERSION = $(shell $(SYNTH) --version 2>&1 | head -1)
 PNR_VERSION = $(shell $(PNR) --version 2>&1 | head -1)
 EQUIV_VERSION = $(shell $(EQUIV) --version 2>&1 | head -1)
 EQUIV_JOB := tools/eqcheck.job
+ECO_EQUIV_JOB := tools/eqcheck_eco.job
 
 # Synthesis
 # $(call run_synth,TOP,FILES,SDC,NETLIST,BLACKBOXES,LIBERTY) writes NETLIST,
