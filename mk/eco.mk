@@ -64,7 +64,7 @@ eco-revision: $(ECO_GDS) $(ECO_DIR)/final.png
 # The top's job names the reset and holds scan_mode too, since without a reset the checker
 # found no relation between the registers.
 ECO_LOGIC_NETLIST := $(ECO_DIR)/7_result_north.logic.v
-ECO_EQUIV_JOB := tools/eqcheck_eco.job
+
 
 $(ECO_LOGIC_NETLIST): $(ECO_DIR)/7_result_north.v
 	@grep -v -E '^ *(FILLER|FILLERxp5|TAPCELL)_ASAP7_75t_[A-Z]+ [^ ]+ \(\);$$' $< > $@
