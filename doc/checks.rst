@@ -359,6 +359,10 @@ Check                        Bad input                                          
 ``check-flat-timing``        top SDC with an early net derate of 0.97                fails, derates differ
 ``check-ir-estimate``        the earlier layout's top, one strap pair in each band   2.20% on each rail
 ``check-hold-count``         the partition's placed database, before hold repair     fails, no hold buffer
+``check-eco-cells``          the revision with the bar lowered to 5%                 9.03% of the top
+``check-eco-cells``          an early revision that moved a clock buffer and a flop  1 clock cell, 1 flop
+``check-eco-clock``          a copy with one clock buffer moved 20 um                1 clock cell differs
+``check-eco-budgets``        the base's SDCs (360 ps in, 380 ps out)                 outputs at 380 ps
 bench, input logic reset     ``parser_ready``'s reset one register later             "a packet crossed the link
                              (``reset_front_q | reset_ready_q``), in a copy of the   at an edge where the input
                              RTL, runs ``reset``, ``r3`` and ``reset_edge`` in the   logic is in reset", at

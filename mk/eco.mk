@@ -102,6 +102,12 @@ check-eco-clock: $(ECO_BASE) $(ECO_DIR)/7_result_north.odb
 	@python3 scripts/eco_clock_compare --base $(ECO_CHECK_DIR)/base --eco $(ECO_CHECK_DIR)/eco \
 	    --corners $(ECO_CORNERS) | tee $(ECO_CHECK_DIR)/clock.log
 
+# The revision's budgets in its own SDCs. The sign-off's sdc check passed the revision with the
+# base's 360/380 ps SDCs, so this stands in for it (signoff/pending).
+.PHONY: check-eco-budgets
+check-eco-budgets:
+	@python3 scripts/eco_budgets $(ECO_SDC) constraints/emlu_top_eco_shift.sdc --input-ps 470 --output-ps 500
+
 # Whole sign-off run of the revision. Its levels check reads the partition's own whole run.
 ECO_SIGNOFF_VARS = -D base=$(ECO_BASE_DIR) -D eco=$(ECO_DIR) -D stage=$(ECO_STAGE_DIR) \
     -D stage_report=$(ECO_STAGE_REPORT)
