@@ -229,3 +229,4 @@ clean-stage:
 -include mk/ci.mk
 -include mk/signoff.mk
 -include mk/eco.mk
+-include mk/handoff.mk
