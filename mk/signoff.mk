@@ -1,6 +1,6 @@
-# Whole sign-off of every level from the committed sources: both layouts to
-# GDS, the sign-off command at each level, then the project's own checks on
-# the routed netlists
+# Whole sign-off of every level from the committed sources: the partition, the
+# base top and the ECO revision to GDS, the sign-off command at each level,
+# then the project's own checks on the routed netlists
 
 .PHONY: signoff
 
@@ -8,7 +8,9 @@
 signoff:
 	$(MAKE) signoff-stage
 	$(MAKE) signoff-top
-	$(MAKE) -k checks check-flat-timing check-ir-estimate \
+	$(MAKE) signoff-eco
+	$(MAKE) -k checks check-flat-timing check-ir-estimate check-hold-count \
+	    check-eco-cells check-eco-clock equiv-eco check-eco-budgets handoff \
 	    CHECK_STAGE_NETLIST=$(STAGE_DIR)/5_route.v TARGETS_STAGE_DEF=$(STAGE_DIR)/5_route.def \
 	    TARGETS_TOP_DEF=$(TOP_DIR)/6_repair.def \
 	    SCAN_STAGE_NETLIST=$(STAGE_DIR)/5_route.v SCAN_TOP_NETLIST=$(TOP_DIR)/6_repair.v
