@@ -293,12 +293,40 @@ The gated branches are ``vector_q5`` to ``out_vector`` in the partition
 (``u_gate_q5`` to ``u_gate_q6``), and mostly ``u_arbiter.new_vector_q`` to
 ``arb_vector_q`` in the top.
 
+On the partition of commit ``87258d9`` and the top of run ``closure-2``
+(commit ``387f5b7``), after the scan chains were ordered along the clock
+leaves, the partition's tree moved to SLVT buffers, the chain inputs' budget
+counted the measured pin skew and the top's register tree moved onto the
+trunk (``runs/closure.rst``):
+
+=========  ==============  ==========  =====  =======  ==========
+Level      Kind            Mode        Paths  Buffers  Area (um2)
+=========  ==============  ==========  =====  =======  ==========
+partition  scan hop        shift          73       91         7.0
+partition  gated branches  functional     86       86         6.3
+partition  SRAM            functional     42       50         3.8
+partition  port            functional  2,196    2,535       215.4
+partition  port            shift           7        7         0.5
+partition  all                         2,404    2,769       233.0
+top        scan hop        shift       1,187    1,257        93.3
+top        gated branches  functional    467      943        75.9
+top        port            functional  1,605    7,658       653.2
+top        all                         3,259    9,858       822.4
+=========  ==============  ==========  =====  =======  ==========
+
+The partition's power at sign-off moved from 57.0 mW to 56.9 mW with it, and
+the unit's is in the top's sign-off report. The port paths keep most of the
+buffers: their budgets count from the mean clock arrival, and the timer
+takes no common path between the reference register and the register at the
+port, so 5% derate on the whole insertion stands against each of them.
+
 Results
 -------
 
-These are the figures on the layouts of commit ``262dc35``: the routed
-partition (``build/emlu_stage/5_route.v``, or its placed DEF for the
-targets) and the top's routed repair database (``6_repair``).
+These are the figures on the routed partition of commit ``87258d9`` and the
+routed top of run ``closure-2`` (commit ``387f5b7``, its routed repair
+database ``6_repair``), run at commits ``06c401e`` to ``76e3ebc``. Flat timing
+read the SS parasitics of each level's whole sign-off run.
 
 ==============================================  ===========================  ================  =======
 Run                                             Figure                       Limit             Verdict
@@ -309,35 +337,38 @@ reset assertion, synthesized top                0 unsynchronized loads       0  
 latency, routed partition netlist               6, 51, 2 cycles              7, 62, 4          PASS
 scan shift, routed partition and top            0 wrong bits in 8 chains     0                 PASS
                                                 of 7,869 to 7,919 flops
-targets, placed partition                       SLVT 0.2%                    35%               PASS
+targets, routed partition                       SLVT 1.0%; utilization       35%; 48%          PASS
+                                                48.4% of the core, die
+                                                21,746 um²
 targets, routed top                             SLVT 0.0%, widest channel    35%, 12 um,       PASS
                                                 8.64 um, M7 signal wires on  3,708 tracks
-                                                2,524 tracks
-IR estimate, routed top                         0.71% on each rail           1.5%              PASS
-flat timing, routed, each mode                  setup +13.1 ps, hold         0, 0, 100 ps      FAIL
-                                                -19.8 ps, skew 323.8 ps
+                                                2,394 tracks
+IR estimate, routed top                         0.66% on each rail           1.5%              PASS
+hold count, routed partition and top            2,769 and 9,858 buffers      reported          PASS
+flat timing, routed, each mode                  setup +83.0 ps, hold +7.2    0, 0, 100 ps      PASS
+                                                ps, skew 87.1 ps, spread
+                                                78.9 ps
 ==============================================  ===========================  ================  =======
 
-Flat timing fails on the skew across the hierarchy. The clock arrival at
-the registers spreads over 260.9 ps at SS and 137.2 ps at FF, and the worst
-pair joined by a path is 323.8 ps apart at SS. The top's registers were
-balanced against the middle of the partition's clock tree as its timing
-view gives it (158.9 ps at SS), which is earlier than the partition's
-registers in the flat netlist. Every partition boundary meets hold (at
-least +16.1 ps, into ``u_stage0`` at FF). The one hold miss, -19.8 ps at
-FF, is at the top's result outputs: flat, the port budget counts from the
-mean arrival of all registers, which the partitions' registers dominate
-(the reference register is in ``u_stage7``, 89 ps after the top's output
-register at FF), while the top's own sign-off counts from the top's
-registers. Until the script set ``clock_tree_built`` before reading the
-SDC, it timed the ports from an ideal clock and reported over -600 ps at the
-ports and at ``u_stage0``'s scan inputs; that was the unexplained figure of
-the earlier layout.
+Flat timing meets the 100 ps across the hierarchy in both modes at SS and
+FF. The worst pair joined by a path is ``u_stage3``'s ``out_valid`` register
+and ``u_stage4``'s ``valid_q1`` at hold, 87.1 ps apart at SS with derate and
+common path (95.1 ps with the 8 ps hold uncertainty). At setup the worst is
+73.1 ps (103.1 ps with the 30 ps setup uncertainty), from ``u_arbiter`` into
+``u_stage0``. The arrival spread over all registers and SRAMs is 78.9 ps at
+SS and 61.6 ps at FF on underated arrivals (129.4 ps and 92.8 ps in the
+timer's latency report, which sets early against late derate on the whole
+insertion). Every partition boundary meets hold, the least +8.8 ps into
+``u_stage0`` at FF, and the paths inside each partition meet hold by
+13.6 ps or more at FF when timed flat (13.6 ps alone).
+
+On the layout of commit ``c3813ce`` the same script gave a register spread
+of 260.9 ps at SS and 323.8 ps between joined registers. The top's
+registers were balanced against the middle of the partition's timing view
+(158.9 ps at SS) and hung on the clock mux, with 920 ps of insertion.
 
 The top's reserve is 1,854 of its 5,562 M7 tracks, a third rounded up, and
-none of the top's wires uses it. The partition's utilization in the
-targets check is 43.6% of its core on the placed DEF; its sign-off run, on
-the routed layout with SRAMs counted, gives 45.2%, against the planned 48%.
+none of the top's wires uses it.
 
 Seen to fail
 ------------
