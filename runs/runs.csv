@@ -36,3 +36,9 @@ signoff-two-column-top,emlu_top,sign-off (whole with deck),+56.1,0,+13.1,,92 rou
 outline48-1-stage,emlu_stage,route,+78.1,0,+14.8,,0,10297,,470 core rows; pins 0.42 um; edge keep-out; SLVT tree; chains by leaf; hold 3308 buffers
 outline48-2-stage,emlu_stage,route,+69.3,0,+13.7,,0,10302,24570,468 core rows (48.4%); pins 0.15 um; hold 2769 buffers (233.0 um2)
 signoff-outline48-stage,emlu_stage,sign-off (whole with deck),+83.6,0,+13.6,,0,10302,,SIGNOFF PASS at 87258d9; die 21746 um2; power 56.9 mW
+closure-a-top,emlu_top,route,,,,,355,,,partition pins 0.42 um; top blockage inset 0.2 um; register tree on the trunk
+closure-b-top,emlu_top,route,,,,,349,,,partition pins 0.15 um; partition keep-out in its abstract
+closure-c-top,emlu_top,route,,,,,621,,,as b with the top blocking M2 M4 M6 over the partitions fully
+closure-1-top,emlu_top,repair,+109.3,0,+14.3,,0,,,keep-out left out of the abstract; flat skew 199.4 ps (clock gate) / 125.6 ps; spread 99.9 ps
+closure-2-top,emlu_top,repair,+104.9,0,+14.2,,0,,38090,routing allowance 33 ps; flat PASS (skew 87.1 ps; spread 78.9 ps); hold 9858 buffers
+eco-closure-2,emlu_top_eco,7_result_north,+53.1,0,+14.2,,0,,,on closure-2; 8.02% cells changed; clock within 0.6 ps; EQUIVALENT
