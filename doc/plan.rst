@@ -254,8 +254,12 @@ registers' centre, so that it starts in the north strip, and the string of
 buffers that it would draw from the west edge is not built. The top's
 registers are balanced to the partitions' registers: the partition's views
 step measures the mean arrival after its ``clk`` pin on the routed tree
-(174.9 ps at SS), and delay buffers go in at the register tap or at each
-partition tap until the means meet within half a buffer.
+(175.0 ps at SS), and delay buffers go in at the register tap or at each
+partition tap until the means meet within half a buffer. Routed, the
+registers' tree comes out 33 ps faster than the tree step's estimate against
+the trunk, so the balance aims that much later. The insertion at the
+registers is about 520 ps at SS, against 920 ps when the top's registers
+branched at the mux.
 
 Hold between partitions is budgeted once. Each output keeps 36 ps after the
 mean arrival at FF, and each partition's constraints give ``in_*`` a minimum
