@@ -129,3 +129,27 @@ IR drop
 The strap pairs stood 5 um either side of each period boundary, and none
 crossed the rows between the columns (8.91% at ``c3813ce``). A third pair now
 stands on the middle boundary, right over those rows.
+
+Whole runs
+----------
+
+The partition's whole run (``signoff-outline48-stage``) ends SIGNOFF PASS.
+The base top's and the ECO revision's whole runs with the deck ran side by
+side on the layouts of ``closure-2``; an earlier start of the top's run died
+without a verdict after its power check, and was started again.
+
+The ECO revision's run ends SIGNOFF FAIL on ``ir`` alone::
+
+    ERROR ir           0 of 2 items passed, 3392 s
+        error drop/VDD: power.sources: ['M7', 4.472, 713.877] lies on no wire of VDD
+
+Its configuration still held the power sources of the 741.69 um outline,
+while the base's had been written again for 702.81 um. The sources are now
+the base's (``scripts/power_sources.py``); the grid is the base's, untouched
+by the revision. Its other 29 checks pass, among them routing, the deck,
+LVS, frozen, levels and goals: setup +82.1 ps, hold +13.3 ps, 473.7 mW.
+
+The base top's run was still in its routing check (per tile), IR, levels and
+goals when the session ended, so it has no verdict. Its 26 reported checks
+pass: setup and hold at every corner in both modes, LVS, the deck, the grid,
+power, clocks, sdc and the macros' views.

@@ -21,15 +21,21 @@ turns, and the M7 stripes kept free for the chip. The routed partition is in
 
 ## Status
 
-Both levels of the base revision are closed in whole sign-off runs with the
-deck, on the same partition GDS, and the ECO revision has its own whole run.
+The design is **not signed off** at the top. The partition is; the top's
+and the ECO revision's whole runs are described below.
 
 - The stage partition `emlu_stage` (170.64 x 127.44 um, 48.4% utilization)
   ends SIGNOFF PASS (run `signoff-outline48-stage`, commit `87258d9`).
-- The top `emlu_top` ends its whole run with the deck still running at the time of writing, with every group reported so far passing (setup, hold, LVS, deck, grid, power, clocks, sdc and the rest; routing, IR, the levels check and the goals outstanding) (run `signoff-closure-2-top`, commit
-  `387f5b7`), on that partition's views and GDS.
+- The top `emlu_top` (run `signoff-closure-2-top`, commit `387f5b7`, on
+  that partition's views and GDS) has no verdict yet: its whole run with the
+  deck was still in its routing, IR, levels and goals checks when the
+  session ended. Its 26 reported checks pass, among them setup and hold at
+  every corner in both modes, LVS and the deck.
 - The ECO revision `emlu_top_eco` (result bus on the east half of the north
-  edge, 470/500 ps budgets) ends its whole run with the deck still running at the time of writing, with every group reported so far passing (routing, IR, the deck, levels and goals outstanding) (run `signoff-closure-2-eco`).
+  edge, 470/500 ps budgets) ends SIGNOFF FAIL on `ir` alone (run
+  `signoff-closure-2-eco`): its configuration still held the power sources of
+  the earlier outline, since written again. Its other 29 checks pass, the
+  deck, LVS, routing, frozen and levels among them.
   Its cell count (8.02% changed against a bar of 15%), clock comparison
   (within 0.6 ps) and equivalence pass.
 - The project's own checks pass on the routed netlists, flat timing
@@ -74,8 +80,8 @@ those layouts at commits `06c401e` to `76e3ebc`.
 | channels | at most 12 um between neighbouring partitions | 4.05 um in a column, 8.64 um between the columns | `make check-targets` |
 | M7 kept for the chip | a third of the tracks | 1,854 of 5,562 blocked; top's wires on 2,394 of the 3,708 left | `make check-targets` |
 | port-register skew, top | 5% or 30 ps | within limits (clocks, 10 of 10 items) | signoff-closure-2-top |
-| static IR drop | 1.5% partition, 1.5% top | 0.53% partition; not yet reported top; 0.66% by the estimate of the grid | signoff-outline48-stage, signoff-closure-2-top, `make check-ir-estimate` |
-| power (workload) | stated SRAM power included | 56.9 mW partition; see the top's report unit | signoff-outline48-stage, signoff-closure-2-top |
+| static IR drop | 1.5% partition, 1.5% top | 0.53% partition; top not reported (runs cut or misconfigured); 0.66% by the estimate of the grid | signoff-outline48-stage, signoff-closure-2-top, `make check-ir-estimate` |
+| power (workload) | stated SRAM power included | 56.9 mW partition; 473.7 mW unit (ECO revision's run) | signoff-outline48-stage, signoff-closure-2-top |
 | hold buffers | as few as the causes allow | 2,769 partition (4,265 before), 9,858 top (20,097 before) | `make check-hold-count` |
 | ECO changes | under 15% of the top's cells; no flop or clock cell | 8.02%; none | `make check-eco-cells` |
 | ECO clock | within 5 ps of the base | +0.6 ps (SS), +0.4 ps (FF) | `make check-eco-clock` |
