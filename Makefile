@@ -204,7 +204,7 @@ bench-stage:
 
 # The whole run takes over 20 minutes and up to 36 GB.
 signoff-stage: $(STAGE_GDS) $(STAGE_DIR)/5_route.def
-	signoff run signoff/emlu_stage.toml -j 8 --out $(BUILD)/signoff_stage
+	signoff run signoff/emlu_stage.toml -j 8 $(SIGNOFF_RECORD) --out $(BUILD)/signoff_stage
 
 # CI
 # The partition through placement with its layout checks, the proof of the

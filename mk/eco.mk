@@ -113,7 +113,7 @@ ECO_SIGNOFF_VARS = -D base=$(ECO_BASE_DIR) -D eco=$(ECO_DIR) -D stage=$(ECO_STAG
     -D stage_report=$(ECO_STAGE_REPORT)
 
 signoff-eco: $(ECO_GDS) $(ECO_DIR)/7_result_north.def $(ECO_BASE_DIR)/6_repair.def $(ECO_BASE_DIR)/1_synth.v
-	signoff run signoff/emlu_top_eco.toml $(ECO_SIGNOFF_VARS) -j 4 --out $(BUILD)/signoff_eco
+	signoff run signoff/emlu_top_eco.toml $(ECO_SIGNOFF_VARS) -j 4 $(SIGNOFF_RECORD) --out $(BUILD)/signoff_eco
 
 clean-eco:
 	rm -rf $(ECO_DIR) $(STAMPS)/emlu_top_eco.*

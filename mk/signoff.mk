@@ -4,13 +4,17 @@
 
 .PHONY: signoff
 
-# The partition's run goes first, because the top's levels check reads it
+# The partition's run goes first, because the top's levels check reads it. The base top's
+# and the revision's runs then go side by side (8 and 4 cores, about 2.5 hours together;
+# one after the other they took over four), and each records its figures in runs/. The
+# project's own checks run even when a sign-off run fails, and the target then fails.
 signoff:
-	$(MAKE) signoff-stage
-	$(MAKE) signoff-top
-	$(MAKE) signoff-eco
+	$(MAKE) signoff-stage SIGNOFF_RECORD=--record
+	status=0; \
+	$(MAKE) -k -j2 signoff-top signoff-eco SIGNOFF_RECORD=--record || status=1; \
 	$(MAKE) -k checks check-flat-timing check-ir-estimate check-hold-count \
 	    check-eco-cells check-eco-clock equiv-eco check-eco-budgets handoff \
 	    CHECK_STAGE_NETLIST=$(STAGE_DIR)/5_route.v TARGETS_STAGE_DEF=$(STAGE_DIR)/5_route.def \
 	    TARGETS_TOP_DEF=$(TOP_DIR)/6_repair.def \
-	    SCAN_STAGE_NETLIST=$(STAGE_DIR)/5_route.v SCAN_TOP_NETLIST=$(TOP_DIR)/6_repair.v
+	    SCAN_STAGE_NETLIST=$(STAGE_DIR)/5_route.v SCAN_TOP_NETLIST=$(TOP_DIR)/6_repair.v || status=1; \
+	exit $$status

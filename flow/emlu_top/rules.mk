@@ -117,10 +117,10 @@ picture-top: $(TOP_DIR)/final.png $(TOP_DIR)/place.png
 early-top: $(TOP_DIR)/3_place.def
 	signoff run signoff/emlu_top.toml --early $(TOP_DIR)/3_place.def --out $(BUILD)/signoff_early_top
 
-# The whole run, which may go beside the partition's own whole run but beside no other. Its
-# deck takes most of the time.
+# The whole run, which may go beside one other whole run of about its size (make signoff runs
+# it beside the revision's). Its deck and routing checks take most of the time.
 signoff-top: $(TOP_GDS) $(TOP_DIR)/6_repair.def
-	signoff run signoff/emlu_top.toml -j 4 --out $(BUILD)/signoff_top
+	signoff run signoff/emlu_top.toml -j 8 $(SIGNOFF_RECORD) --out $(BUILD)/signoff_top
 
 clean-top:
 	rm -rf $(TOP_DIR) $(STAMPS)/emlu_top.*
