@@ -65,7 +65,7 @@ $(TOP_DIR)/4_cts.odb $(TOP_DIR)/4_cts.def &: $(STAMPS)/emlu_top.cts.md5
 	$(call run_pnr,flow/emlu_top/clock_report.tcl,$(TOP_DIR)/logs/4_cts_clock_SS.log,FLOW_CORNERS=SS FLOW_STEP=4_cts)
 	$(call run_pnr,flow/emlu_top/clock_report.tcl,$(TOP_DIR)/logs/4_cts_clock_FF.log,FLOW_CORNERS=FF FLOW_STEP=4_cts)
 
-$(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.def $(TOP_DIR)/5_route.v &: $(STAMPS)/emlu_top.route.md5
+$(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.def $(TOP_DIR)/5_route.v $(TOP_DIR)/5_2_route_drc.rpt &: $(STAMPS)/emlu_top.route.md5
 	$(call run_pnr,flow/emlu_top/route.tcl,$(TOP_DIR)/logs/5_route.log,FLOW_CORNERS='$(TOP_REPAIR_CORNERS)')
 
 # Routed repair: on extracted wires and a new route for the nets with markers
