@@ -194,7 +194,9 @@ unchanged, and adds the revision's budgets as named port entries after the
 ``scan_en``, ``scan_mode``), which can only tighten them. Note that the
 sign-off command binds the first entry that matches a port, so these entries
 hold the constraints to nothing yet: with the base's constraints in their
-place its ``sdc`` check still passed, in a whole run and in an early run. Moved
+place its ``sdc`` check still passed, in a whole run and in an early run. It
+still passed with the sign-off command's version 1.6d (run
+``sdc-retest-1.6d``, ``--only sdc``, 21 of 21 items). Moved
 ahead of the project's own ``*`` entry, the shift-mode entries did fail the
 base's constraints, but the functional ``*`` entry comes from the locked
 limits, ahead of anything in this file. Until that is settled, the

@@ -219,3 +219,16 @@ Check                          Figure                                      Verdi
 =============================  ==========================================  =========
 
 Its whole sign-off run with the deck is recorded in the closure record.
+
+Retest of the sdc row with version 1.6d
+---------------------------------------
+
+Run ``sdc-retest-1.6d`` (commit ``cf5d8f4`` with the base's two constraint
+files copied over the revision's, on the main build of the closure-2 layouts)
+ran ``signoff run signoff/emlu_top_eco.toml --only sdc`` with the sign-off
+command's version 1.6d. Its ``sdc`` check passed 21 of 21 items, with
+``input_delay`` and ``output_delay`` holding in both modes at three corners and
+``unmatched`` reporting that no tighter entry binds nothing, although the
+constraints set 360 ps in and 380 ps out against the named entries' 470 ps
+and 500 ps. The ``tool:`` row ``eco_port_budgets`` stays, and
+``make check-eco-budgets`` stands in for it.

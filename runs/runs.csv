@@ -44,3 +44,4 @@ closure-2-top,emlu_top,repair,+104.9,0,+14.2,,0,,38090,routing allowance 33 ps; 
 eco-closure-2,emlu_top_eco,7_result_north,+53.1,0,+14.2,,0,,,on closure-2; 8.02% cells changed; clock within 0.6 ps; EQUIVALENT
 signoff-closure-2-top,emlu_top,sign-off (whole with deck),,,,,0 deck,,,cut at the session's end before its routing IR levels and goals checks; the 26 reported checks pass (setup hold LVS deck grid power clocks sdc)
 signoff-closure-2-eco,emlu_top_eco,sign-off (whole with deck),+82.1,0,+13.3,,0 deck,5192,,SIGNOFF FAIL on ir only: its power sources were the earlier 741.69 um outline's (a point at 713.877 um lies on no wire); 29 checks pass incl. routing deck LVS levels goals frozen; power 473.7 mW; sources regenerated after
+sdc-retest-1.6d,emlu_top_eco,sign-off (--only sdc),,,,,,,,base SDCs in place of the revision's: sdc PASS 21 of 21 with version 1.6d; tool row stays
