@@ -50,9 +50,11 @@ $(ECO_GDS): $(STAMPS)/emlu_top_eco.gds.md5
 	    --block $(ECO_STAGE_DIR)/emlu_stage.gds --out $@ \
 	    > $(ECO_DIR)/logs/gds.log 2>&1 || { tail -20 $(ECO_DIR)/logs/gds.log; exit 1; }
 
-$(ECO_DIR)/final.png: $(ECO_DIR)/7_result_north.def scripts/layout_picture.tcl
+# Drawn as the base top's routed picture: the revision's own cells and its signal and clock
+# wires in the strips, with the partitions as their abstracts
+$(ECO_DIR)/final.png: $(ECO_DIR)/7_result_north.def scripts/routed_picture.tcl
 	@PICTURE_LEFS='$(ECO_LEF_FILES)' PICTURE_DEF=$< PICTURE_RESOLUTION=0.5 PICTURE_PNG=$@ \
-	    QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl > $(ECO_DIR)/logs/final_png.log 2>&1 \
+	    QT_QPA_PLATFORM=offscreen openroad -exit scripts/routed_picture.tcl > $(ECO_DIR)/logs/final_png.log 2>&1 \
 	    || { tail -5 $(ECO_DIR)/logs/final_png.log; exit 1; }
 	@test -s $@
 
