@@ -323,10 +323,14 @@ port, so 5% derate on the whole insertion stands against each of them.
 Results
 -------
 
-These are the figures on the routed partition of commit ``87258d9`` and the
-routed top of run ``closure-2`` (commit ``387f5b7``, its routed repair
-database ``6_repair``), run at commits ``06c401e`` to ``76e3ebc``. Flat timing
-read the SS parasitics of each level's whole sign-off run.
+These are the figures of the release build (run ``release-1.0``, a clean
+checkout of commit ``f08e679``, ``runs/release.rst``): the same command line
+as ``make signoff``'s last step, run on that build once its two top runs had
+written their parasitics. Its routed databases have the same content as
+those of the partition of commit ``87258d9`` and the top of run
+``closure-2``, and every figure equals the one that the checks gave there.
+Flat timing read the SS parasitics of each level's whole sign-off run. The
+ECO revision's own checks are in ``doc/eco.rst`` and ``runs/release.rst``.
 
 ==============================================  ===========================  ================  =======
 Run                                             Figure                       Limit             Verdict

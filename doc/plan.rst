@@ -290,7 +290,12 @@ with their supply pins on M6. The top adds M7 straps that join the partitions'
 M6 pins and are fed at the chip's grid points, which the top's sign-off
 configuration names as sources. M7 may be at most 0.64 um wide, so each free
 band of the reservation holds two VDD and VSS pairs of 0.544 um straps. The
-rows between the columns, which hold the clock trunk, need a pair of their
-own over them; the layout of this revision has none there, and its rails
-drop 8.9% at the clock taps. The 3% drop limit per rail is split into 1.5%
-in a partition and 1.5% at the top, since the two drops add.
+rows between the columns, which hold the clock trunk, have a third pair of
+their own over them, on the middle period boundary (without it their rails
+dropped 8.9% at the clock taps). The half bands at the die's east and west
+edges hold one pair each, which stops at the strips. The chip's M8 straps,
+taken as one VDD and one VSS every twentieth of the unit's height, cross
+every M7 strap, those at the edges too, and the sign-off configuration names
+each crossing as a source (``scripts/power_sources.py``). The 3% drop limit
+per rail is split into 1.5% in a partition and 1.5% at the top, since the
+two drops add.

@@ -218,7 +218,9 @@ Check                          Figure                                      Verdi
 ``check-eco-budgets``          470 ps in, 500 ps out in both SDCs          PASS
 =============================  ==========================================  =========
 
-Its whole sign-off run with the deck is recorded in the closure record.
+Its whole sign-off run with the deck is recorded in the closure record, and
+again in the release record (run ``release-1.0-eco``: SIGNOFF FAIL on ``ir``
+alone, 29 checks passed).
 
 Retest of the sdc row with version 1.6d
 ---------------------------------------

@@ -45,3 +45,8 @@ eco-closure-2,emlu_top_eco,7_result_north,+53.1,0,+14.2,,0,,,on closure-2; 8.02%
 signoff-closure-2-top,emlu_top,sign-off (whole with deck),,,,,0 deck,,,cut at the session's end before its routing IR levels and goals checks; the 26 reported checks pass (setup hold LVS deck grid power clocks sdc)
 signoff-closure-2-eco,emlu_top_eco,sign-off (whole with deck),+82.1,0,+13.3,,0 deck,5192,,SIGNOFF FAIL on ir only: its power sources were the earlier 741.69 um outline's (a point at 713.877 um lies on no wire); 29 checks pass incl. routing deck LVS levels goals frozen; power 473.7 mW; sources regenerated after
 sdc-retest-1.6d,emlu_top_eco,sign-off (--only sdc),,,,,,,,base SDCs in place of the revision's: sdc PASS 21 of 21 with version 1.6d; tool row stays
+release-1.0-stage,emlu_stage,sign-off (whole with deck; make signoff from a clean checkout),+83.6,0,+13.6,,0,10302,,SIGNOFF PASS at f08e679; die 21746 um2; 48.4%; 56.9 mW; IR 0.53%
+release-1.0-top,emlu_top,sign-off (whole with deck; make signoff from a clean checkout),+137.2,0,+13.3,,0,,39457,SIGNOFF FAIL on ir alone (3.37% VDD 3.41% VSS at the partitions' one-node terminals; 1.57% VSS in the west margin from the edge straps' missing feed points); 28 passed; 473.7 mW
+release-1.0-eco,emlu_top_eco,sign-off (whole with deck; make signoff from a clean checkout),+82.1,0,+13.3,,0,,39547,SIGNOFF FAIL on ir alone (same figures and grid as the base); 29 passed incl. frozen equiv rtl levels; 473.7 mW
+release-1.0-checks,emlu_top,project checks on the release build,+83.0,0,+7.2,,,,,flat timing skew 87.1 ps spread 78.9 ps; IR estimate 0.66%; hold buffers 2769 and 9858; ECO cells 8.02% clock +0.6 ps EQUIVALENT budgets PASS
+ir-edge-sources,emlu_top,sign-off (--only ir) on the release layout,,,,,,,,feed points on the edge straps too (6b6639b): terminals unchanged 3.37% VDD 3.41% VSS; west margin under 1 mV; worst other node 1.18% VDD 1.52% VSS beside a partition's centre column

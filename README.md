@@ -11,85 +11,102 @@ under a top (`emlu_top`).
 
 ![Top level after routing](doc/images/emlu_top_routed.png)
 
-The picture (drawn by `scripts/routed_picture.tcl` from the routed repair
-database of run `closure-2-top`) shows the 130 um north strip with the top's
-own cells and wires, the two columns of partitions as their abstracts
-(`u_stage0` to `u_stage3` running south on the west, `u_stage4` to
-`u_stage7` running north on the east), the south strip where the chain
-turns, and the M7 stripes kept free for the chip. The routed partition is in
-`doc/images/emlu_stage_routed.png`, and both placed layouts beside it.
+The picture (drawn by `scripts/routed_picture.tcl` from the base top's routed
+repair database, whose content is the same in the release run's build and in
+run `closure-2-top`) shows the 130 um north strip with the top's own cells
+and wires, the two columns of partitions as their abstracts (`u_stage0` to
+`u_stage3` running south on the west, `u_stage4` to `u_stage7` running north
+on the east), the south strip where the chain turns, and the M7 stripes kept
+free for the chip. The ECO revision, with the result bus on the east half of
+the north edge, is in `doc/images/emlu_top_eco_routed.png`; the routed
+partition is in `doc/images/emlu_stage_routed.png`, and both placed layouts
+beside them.
 
 ## Status
 
-The design is **not signed off** at the top. The partition is; the top's
-and the ECO revision's whole runs are described below.
+Release 1.0 is tagged `v1.0`. Its figures come from the release run
+`release-1.0` (`runs/release.rst`): one `make signoff` from a clean checkout
+of commit `f08e679`, which rebuilt every level to GDS and ran the sign-off
+command's whole run, with the deck, at each level. The commits after it change
+no RTL, constraint or layout script; they change the records, the
+documents, the sign-off configurations' power feed points and their
+generator (see below), the pending list, CI (the ECO budget check) and the
+make rule of the ECO revision's picture.
 
-- The stage partition `emlu_stage` (170.64 x 127.44 um, 48.4% utilization)
-  ends SIGNOFF PASS (run `signoff-outline48-stage`, commit `87258d9`).
-- The top `emlu_top` (run `signoff-closure-2-top`, commit `387f5b7`, on
-  that partition's views and GDS) has no verdict yet: its whole run with the
-  deck was still in its routing, IR, levels and goals checks when the
-  session ended. Its 26 reported checks pass, among them setup and hold at
-  every corner in both modes, LVS and the deck.
-- The ECO revision `emlu_top_eco` (result bus on the east half of the north
-  edge, 470/500 ps budgets) ends SIGNOFF FAIL on `ir` alone (run
-  `signoff-closure-2-eco`): its configuration still held the power sources of
-  the earlier outline, since written again. Its other 29 checks pass, the
-  deck, LVS, routing, frozen and levels among them.
-  Its cell count (8.02% changed against a bar of 15%), clock comparison
-  (within 0.6 ps) and equivalence pass.
-- The project's own checks pass on the routed netlists, flat timing
-  included (skew 87.1 ps between joined registers, arrival spread 78.9 ps).
-- Open, in `signoff/pending`: the sign-off's sdc check does not hold the ECO
-  revision to its named port budgets (it passed the revision with the base's
-  360/380 ps SDCs). This is a row marked `tool:`, and `make
-  check-eco-budgets` stands in for it.
-- Not done yet: the release run (`make signoff` from a clean checkout),
-  its record and the `v1.0` tag.
-- The RTL was frozen at commit `2092eb5`; one change followed, for design
-  review S2 (`runs/rtl_freeze.rst`).
+| Level | Verdict | Open |
+|---|---|---|
+| partition `emlu_stage` | **SIGNOFF PASS** (`release-1.0-stage`) | nothing |
+| base top `emlu_top` | **SIGNOFF FAIL**, not signed off (`release-1.0-top`) | `ir` alone: 3.41% static drop against 1.5% (see below) |
+| ECO revision `emlu_top_eco` | **SIGNOFF FAIL**, not signed off (`release-1.0-eco`) | `ir` alone: the same 3.41%, on the base's grid |
+
+The top's IR drop is open in both revisions, which share one grid: 3.37%
+on VDD and 3.41% on VSS against 1.5% in the release run. Its worst figures
+are the partitions' terminals, where the sign-off check loads each whole
+partition at one node, and most of that drop lies along the last 5 um of the
+partition's pins (the partition's own run reads 0.53%); these stand in
+`signoff/pending` as `tool:` rows with the evidence, and `make
+check-ir-estimate` (0.66% on each rail) stands in for them. In the release
+run the top's cells in the west margin read 1.57% on VSS too: the
+configuration gave the straps at the die's edges no feed point. With those
+points added after the release (commit `6b6639b`), the IR check alone on the
+same layout (run `ir-edge-sources`, not a sign-off) leaves the margin under
+1 mV, and the worst node that is not a terminal at 1.18% on VDD and 1.52%
+on VSS, beside a partition's centre node, where the lumped current runs; that
+VSS figure is 0.02 points over and not yet shown apart from the lumping. No
+whole run has the new feed points yet.
+
+Also open in `signoff/pending`: the sign-off's sdc check does not hold the
+ECO revision to its named port budgets (it passed the revision with the
+base's 360/380 ps SDCs, again with its version 1.6d). That row is marked
+`tool:`, and `make check-eco-budgets`, which CI runs, stands in for it.
+
+Closed: every other check of the three whole runs, among them setup and
+hold at every corner in both modes, LVS, the deck, routing with no marker,
+the partitions' levels check, the frozen check of the ECO revision, the
+outline goals and the mutants. The project's own checks: all pass on the release build (reset, latency, scan shift, targets, flat timing in both modes at SS and FF, the IR estimate, hold counts, and the ECO revision's cell count, clock comparison, equivalence and budgets; `runs/release.rst`).
 
 The flat-timing check measures the skew between joined registers without
-the clock uncertainty that the timer's report adds (with it, 103.1 ps at
-SS), leaves the clock gates' enable checks to the setup and hold figures, and
-judges the arrival spread on underated arrivals (`doc/checks.rst`, Flat
-timing).
+the clock uncertainty that the timer's report adds, leaves the clock gates'
+enable checks to the setup and hold figures, and judges the arrival spread on
+underated arrivals (`doc/checks.rst`, Flat timing).
+
+The RTL was frozen at commit `2092eb5`; one change followed, for design
+review S2 (`runs/rtl_freeze.rst`).
 
 ## Targets and results
 
-Figures come from the runs named in the last column, recorded in
-`runs/runs.csv`, `runs/closure.rst` and `runs/emlu_top_eco.rst`. The
-partition's layout and sign-off are of commit `87258d9`; the top's layout is
-of commit `387f5b7`, whose flow differs from `87258d9` in the top's clock
-script and the partition's abstract (not its GDS). The own checks ran on
-those layouts at commits `06c401e` to `76e3ebc`.
+Figures come from the release run (`runs/release.rst`, commit `f08e679`) and
+the project's checks that `make signoff` ran after it on the same build,
+unless the last column names another run. Those runs are recorded in
+`runs/runs.csv` and `runs/signoff.csv`.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| clock, SS, partition | 943 ps | setup +83.6 ps, hold +13.6 ps (sign-off) | signoff-outline48-stage |
-| clock, SS, top | 943 ps | met at every corner in both modes (slack, 42 of 42 items) (sign-off, partitions by their views) | signoff-closure-2-top |
-| clock, ECO revision | 943 ps | met at every corner in both modes (slack, 42 of 42 items) (sign-off) | signoff-closure-2-eco |
-| flat timing | 0 ps | setup +83.0 ps, hold +7.2 ps (shift, FF) | `make check-flat-timing` |
-| skew across the hierarchy | at most 100 ps | 87.1 ps between joined registers (SS hold), 78.9 ps arrival spread (SS) | `make check-flat-timing` |
-| throughput | at least 0.98 passes per cycle | 1.00 | bench `test=workload` |
-| partition cells | estimate 26,000; synthesized at most 52,000 | 16,006 synthesized, 24,570 placed | signoff-outline48-stage |
-| top cells | estimate 16,000; synthesized at most 32,000 | 15,485 synthesized | signoff-closure-2-top |
-| partition utilization | 48% | 48.4% of the core, die 21,746 um² (goal at most 22,100) | `make check-targets` |
-| top outline | at most 256,000 um², height over width 1.8 to 2.2 | 250,178 um², 1.97 | signoff-closure-2-top |
-| SLVT share | at most 35% | 1.0% partition, 0.0% top | `make check-targets` |
-| channels | at most 12 um between neighbouring partitions | 4.05 um in a column, 8.64 um between the columns | `make check-targets` |
-| M7 kept for the chip | a third of the tracks | 1,854 of 5,562 blocked; top's wires on 2,394 of the 3,708 left | `make check-targets` |
-| port-register skew, top | 5% or 30 ps | within limits (clocks, 10 of 10 items) | signoff-closure-2-top |
-| static IR drop | 1.5% partition, 1.5% top | 0.53% partition; top not reported (runs cut or misconfigured); 0.66% by the estimate of the grid | signoff-outline48-stage, signoff-closure-2-top, `make check-ir-estimate` |
-| power (workload) | stated SRAM power included | 56.9 mW partition; 473.7 mW unit (ECO revision's run) | signoff-outline48-stage, signoff-closure-2-top |
-| hold buffers | as few as the causes allow | 2,769 partition (4,265 before), 9,858 top (20,097 before) | `make check-hold-count` |
-| ECO changes | under 15% of the top's cells; no flop or clock cell | 8.02%; none | `make check-eco-cells` |
-| ECO clock | within 5 ps of the base | +0.6 ps (SS), +0.4 ps (FF) | `make check-eco-clock` |
-| latency | 7 per partition, 62 per pass, 4 return | 6, 51, 2 cycles | `make check-latency` |
-| reset assertion | synchronized before any register | 0 unsynchronized loads | `make check-reset-assertion` |
-| scan shift | every chain | 8 chains of 7,869 to 7,919 flops, 0 wrong bits | `make check-scan` |
-| coverage | 90% lines and branches | 100%, 100% | CI |
-| mutants | 85% of 30, 70% of 20 | partition 96.7%, 100% (one survivor, listed in `doc/verification.rst`); top pass (mutants, 2 of 2 items) | signoff-outline48-stage, signoff-closure-2-top |
+| Target | Limit | Base revision | ECO revision | Run |
+|---|---|---|---|---|
+| clock, partition | 943 ps | setup +83.6 ps, hold +13.6 ps | same partition | release-1.0-stage |
+| clock, top | 943 ps | setup +137.2 ps (SS), hold +13.3 ps (FF), both modes (partitions by their views) | setup +82.1 ps (SS), hold +13.3 ps (FF), both modes | release-1.0-top, release-1.0-eco |
+| flat timing | 0 ps | setup +83.0 ps, hold +7.2 ps (shift, FF); hold inside each partition 13.6 ps (FF) | not run on the revision | `make check-flat-timing` |
+| skew across the hierarchy | at most 100 ps | 87.1 ps between joined registers (SS, hold), 78.9 ps arrival spread (SS) | within 0.6 ps of the base | `make check-flat-timing`, `make check-eco-clock` |
+| port budgets | 360 ps in, 380 ps out (base); 470 ps in, 500 ps out (ECO) | met (sdc, slack) | met (slack); budgets in both SDCs | release runs, `make check-eco-budgets` |
+| throughput | at least 0.98 passes per cycle | 1.00 | 1.00 | bench `test=workload` |
+| partition cells | estimate 26,000; synthesized at most 52,000 | 16,006 synthesized, 24,570 placed | same partition | release-1.0-stage |
+| top cells | estimate 16,000; synthesized at most 32,000 | 15,476 synthesized, 39,457 placed | 15,476 synthesized (the base's netlist), 39,547 placed | release-1.0-top |
+| partition utilization | 48% | 48.4% of the core, die 21,746 um² (goal at most 22,100) | same partition | release-1.0-stage, `make check-targets` |
+| top outline | at most 256,000 um², height over width 1.8 to 2.2 | 250,178 um², 1.97 | same outline | release-1.0-top, release-1.0-eco |
+| SLVT share | at most 35% | 1.0% partition, 0.0% top | | `make check-targets` |
+| channels | at most 12 um between neighbouring partitions | 4.05 um in a column, 8.64 um between the columns | same | `make check-targets` |
+| M7 kept for the chip | a third of the tracks | 1,854 of 5,562 blocked; top's wires on 2,394 of the 3,708 left | | `make check-targets` |
+| port-register skew, top | 5% or 30 ps | 12.3 ps | 11.7 ps | release-1.0-top, release-1.0-eco |
+| static IR drop | 1.5% partition, 1.5% top | 0.53% partition; top **3.41%** (open, see Status); 0.66% on each rail by the estimate | 3.41% (the base's grid) | release runs, `make check-ir-estimate` |
+| power (workload) | stated SRAM power included | 56.9 mW partition; 473.7 mW unit | 473.7 mW unit | release runs |
+| hold buffers | as few as the causes allow | 2,769 partition (4,265 before), 9,858 top (20,097 before) | | `make check-hold-count` |
+| ECO changes | under 15% of the top's cells; no flop or clock cell | | 8.02% (3,166 of 39,465: 90 added, 2,680 moved, 396 resized); no flop, clock cell or partition changed | `make check-eco-cells` |
+| ECO clock | within 5 ps of the base, SS and FF | | 390 clock cells, none differ; register mean +0.6 ps (SS), +0.4 ps (FF) | `make check-eco-clock` |
+| ECO equivalence | netlist equal to the frozen RTL | | EQUIVALENT | `make equiv-eco`, release-1.0-eco (equiv, rtl) |
+| latency | 7 per partition, 62 per pass, 4 return | 6, 51, 2 cycles | unchanged logic | `make check-latency` |
+| reset assertion | synchronized before any register | 0 unsynchronized loads | unchanged logic | `make check-reset-assertion` |
+| scan shift | every chain | 8 chains of 7,869 to 7,919 flops, 0 wrong bits | unchanged chains | `make check-scan` |
+| coverage | 90% lines and branches | 100%, 100% | same RTL | release runs, CI |
+| mutants | 85% of 30, 70% of 20 | partition 96.7%, 100%; top 100%, 95% (survivors listed in `doc/verification.rst`) | same RTL | release runs |
 
 ## Build and test
 
@@ -100,15 +117,19 @@ The test command, which CI runs, is:
 It runs the sign-off command's lock, design and bench checks, coverage and
 the mutants on both levels, the partition's flow through placement with its
 layout checks, the equivalence proof of the placed partition netlist against
-the RTL, the early sign-off runs of both levels and the floorplan check. It
-took about 15 minutes in a fresh clone. `make` alone builds every level to
-GDS and the hand-off views (`make handoff`, see `doc/integration.rst`).
-`make eco-revision` makes the ECO revision from the base top's final
-database. `make signoff` rebuilds every level from a clean checkout to GDS,
-runs the sign-off command at the partition, the base top and the ECO
-revision, and then the project's own checks (outside CI; a top's whole run
-takes about two hours on eight cores). `make model` runs the protocol
-models.
+the RTL, the early sign-off runs of both levels, the floorplan check and the
+ECO revision's port budgets in its constraints. It took about 15 minutes in
+a fresh clone. The ECO revision's other checks (cell count, clock
+comparison, equivalence, sign-off) need the routed base top, about 20
+minutes of layout beyond CI's aim of 20 minutes, so they run in `make
+signoff`. `make` alone builds every level to GDS and the hand-off views
+(`make handoff`, see `doc/integration.rst`). `make eco-revision` makes the
+ECO revision from the base top's final database. `make signoff` rebuilds
+every level from a clean checkout to GDS, runs the sign-off command's whole
+run at the partition, then at the base top and the ECO revision side by
+side, each with `--record`, and then the project's own checks and the
+hand-off views (outside CI; about four hours on this machine's 15 cores,
+`runs/release.rst`). `make model` runs the protocol models.
 
 The project needs the sign-off command `signoff`, OpenROAD, KLayout,
 Verilator and the ASAP7 platform of OpenROAD-flow-scripts, as installed on
