@@ -20,7 +20,11 @@ folder for the partition and one for each top revision, with an ``MD5SUMS``
 file over the copies. Each view comes from the final routed database of its
 level: ``5_route`` of the partition, ``6_repair`` of the base top and
 ``7_result_north`` of the ECO revision. ``make views-top`` and ``make
-views-top-eco`` make the views of one revision without gathering them.
+views-top-eco`` make the views of one revision without gathering them. The
+release run ``release-1.0`` (``runs/release.rst``) built them from a clean
+checkout of commit ``f08e679``; its routed databases are those of the
+sign-off runs ``release-1.0-stage``, ``release-1.0-top`` and
+``release-1.0-eco``.
 
 ==========  =============================  =====================================================
 View        Files                          Made from

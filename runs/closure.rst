@@ -153,3 +153,8 @@ The base top's run was still in its routing check (per tile), IR, levels and
 goals when the session ended, so it has no verdict. Its 26 reported checks
 pass: setup and hold at every corner in both modes, LVS, the deck, the grid,
 power, clocks, sdc and the macros' views.
+
+The release run (``runs/release.rst``) rebuilt the same layouts from a clean
+checkout and ran the three whole runs to their ends: the partition passes,
+and the base top and the ECO revision fail on ``ir`` alone, every other
+check passing, routing, levels and goals among them.
