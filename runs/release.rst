@@ -44,7 +44,7 @@ hold slack, worst corner       +13.6 ps (FF)        +13.3 ps (FF)        +13.3 p
 router and deck markers        0, 0                 0, 0                 0, 0
 die                            170.64 x 127.44 um   355.97 x 702.81 um   same as the base
 die area                       21,746 um²           250,178 um²          same as the base
-utilization (sign-off)         48.4%                71.9%                same as the base
+utilization (sign-off)         48.4%                71.9%                71.9%
 power (workload, TT)           56.9 mW              473.7 mW             473.7 mW
 static IR drop (worst node)    0.53%                3.41% (VSS)          3.41% (VSS)
 clock skew (sign-off)          28.9 ps              39.9 ps              39.9 ps
