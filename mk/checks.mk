@@ -1,7 +1,7 @@
 # Project checks that the sign-off command does not make
 
 .PHONY: checks check-reset-x check-reset-assertion check-latency check-scan check-targets check-flat-timing targets-stage \
-    check-ir-estimate \
+    check-ir-estimate ir-profile \
     targets-top flat-timing-func flat-timing-shift
 
 CHECK_DIR := $(BUILD)/checks
@@ -139,6 +139,21 @@ check-ir-estimate:
 	@scripts/ir_estimate --def $(IR_TOP_DEF) --lef $(STAGE_DIR)/emlu_stage.lef --config signoff/emlu_top.toml \
 	    --stage-report $(IR_STAGE_REPORT) --setrc $(PLATFORM_DIR)/setRC.tcl \
 	    --tech-lef $(KIT_LEF)/asap7_tech_1x_201209.lef | tee $(CHECK_DIR)/ir_estimate.log
+
+# Where the sign-off ir check's drop lies: its terminals, the worst other node, the
+# drop along that node's row and the current on the M7 straps over the partition
+# nearest to it, for each net, read from the check's own voltage and current files
+IR_DIR ?= $(BUILD)/signoff_top/ir
+IR_SUPPLY ?= 0.7    # the typical corner's supply, from which the ir check counts its percentages
+
+ir-profile:
+	@mkdir -p $(CHECK_DIR)
+	@for net in VDD VSS; do \
+	    scripts/ir_profile --ir $(IR_DIR) --def $(IR_TOP_DEF) --lef $(STAGE_DIR)/emlu_stage.lef \
+	        --net $$net --supply $(IR_SUPPLY) > $(CHECK_DIR)/ir_profile_$$net.log \
+	        || { cat $(CHECK_DIR)/ir_profile_$$net.log; exit 1; }; \
+	    cat $(CHECK_DIR)/ir_profile_$$net.log; \
+	done
 
 # Hold buffers of the routed levels
 # Each level's hold buffers by the kind of path they sit on, timed with its
