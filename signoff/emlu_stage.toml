@@ -7,6 +7,15 @@ synth = "build/emlu_stage/1_synth.v"
 def = "build/emlu_stage/5_route.def"
 gds = "build/emlu_stage/emlu_stage.gds"
 
+# A bench of the partition alone, since the top's eight stages hide a mutant
+# that all of them share (metadata bit 89 inverted cancels out)
+[[extra_bench]]
+top = "emlu_stage_tb"
+files = ["tb/models/fakeram_256x128.v", "tb/models/fakeram_256x64.v", "tb/emlu_model.sv", "tb/emlu_stage_tb.sv"]
+inc = ["rtl"]
+timescale = "1ns/1ps"
+plusargs = ["+test=traffic +seed=1 +stage=0", "+test=writes +seed=2 +stage=5", "+test=reset +seed=3 +stage=7"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/emlu_stage_func.sdc"]
