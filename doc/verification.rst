@@ -95,6 +95,59 @@ and for each table the final hits on an entry whose own handle is not zero.
 In the runs that give final entries an own handle, the bench fails when a
 table has no such hit.
 
+Partition testbench
+-------------------
+
+The top's bench cannot see a fault that every stage carries, because each
+pass goes through all eight instances. So ``emlu_stage`` also has a bench of
+its own (``tb/emlu_stage_tb.sv``), which drives one stage as ``dut`` at its
+ports, with ``stage_id`` set by the run's ``+stage`` plusarg, ``scan_en`` low
+and ``scan_in`` at 0. It keeps a copy of the stage's table, applies each write
+op to it in the slot in which the op enters, and predicts every output six
+cycles later from sections Lookup of one table, Passes and Stage partition
+ports of Bandicoot-EMLU interface. The key, the metadata and slots 1 to 7 of
+a lookup are random, and so are the fields that a lookup does not use. Slot 0
+holds what the earlier passes of the same key leave there.
+
+At every falling edge the bench checks the following.
+
+* ``out_valid`` in every cycle. It must be 0 from the first edge that samples
+  ``rst`` high until a slot taken after the reset has crossed the six stages.
+* For a valid slot, the sideband fields as they went in. A write op must come
+  out with its whole vector unchanged. A lookup must give bits [511:0]
+  unchanged, slots 1 to 7 moved down by one and its new slot in slot 7.
+  Between passes only the hit bit and the handle in bits [9:0] are compared,
+  because the interface defines no other bit of that slot.
+* ``out_vector`` holds while ``out_valid`` is 0, since the vector registers
+  load only on a valid slot. The edge that starts a reset is exempt, because
+  the data registers have no reset.
+
+The bench keeps two rules of the unit's ordering. A register write enters
+only when no lookup is in the stage, and no write to the own table is in the
+stage when a reset comes.
+
+===============================  ============================================================
+Run                              Covers
+===============================  ============================================================
+``test=traffic,seed=1,stage=0``  Every bank and action word written, 40 keys placed, then
+                                 random lookup passes, writes to the own and to other tables
+                                 and idle slots. New defaults, new segment counts and
+                                 offsets with new keys, and the table disabled and enabled.
+``test=writes,seed=2,stage=5``   A write op between two final-pass lookups of the key whose
+                                 place it changes: a clear, a new action ID, a new action
+                                 word, a copy in another bank (the lowest bank must win) and
+                                 a write to another table at the same place. Defaults and
+                                 enable changed with lookups right behind.
+``test=reset,seed=3,stage=7``    Eight resets of 1 to 5 cycles, each with six lookups in
+                                 flight and slots offered while ``rst`` is high. After each
+                                 the table must not be looked up until its register is
+                                 written again, and then its keys must hit as before.
+===============================  ============================================================
+
+Every run fails with fewer than 50 final hits, 50 misses or 10 kept slots,
+and the reset run also with fewer than nine resets or 40 dropped slots. A run
+takes about 0.1 s in Verilator.
+
 Mutant results
 --------------
 
@@ -102,14 +155,14 @@ The sign-off command draws 30 mutants over all modules and 20 more in control
 logic. A mutant is caught when one run fails or hangs, and one that a proof
 shows to change no output, or that the rules set aside, is replaced by another
 draw. The partition's configuration runs the same bench, so its mutants sit
-in all eight stage instances at once.
+in all eight stage instances at once, and the partition testbench as well.
 
 ==============  ===============  =========  ===========  ==================  =========
 Configuration   Draw             Counted    Caught       Replaced            Survived
 ==============  ===============  =========  ===========  ==================  =========
 ``emlu_top``    all modules      30         30           0                   0
 ``emlu_top``    control logic    20         19           1 (proved equal)    1
-``emlu_stage``  all modules      30         29           1 (set aside)       1
+``emlu_stage``  all modules      30         30           1 (set aside)       0
 ``emlu_stage``  control logic    20         20           0                   0
 ==============  ===============  =========  ===========  ==================  =========
 
@@ -150,11 +203,27 @@ before, and five of them now fail a run.
   at 1. Table 0 then always counts as enabled, which shows when it is
   disabled with segments set. Caught by ``passes``.
 
+In the partition's draw, mutant 29 (``vector_q5[473]`` inverted) survived
+the top's bench and now fails every run of the partition testbench.
+Bit 473 is metadata bit 89, which a stage copies from ``in_vector`` to
+``out_vector`` and never reads. The mutant is in every partition, so each
+pass inverts the bit eight times, and every lookup leaves ``u_stage7`` with
+its metadata restored. No test through ``emlu_top`` can see it. The
+partition testbench fails on the first slot that leaves the stage::
+
+    writes: seed 2, stage 5, period 0.943 ns
+    out_vector[473] is 1, expected 0
+    ERROR at cycle 11 (10000): out_vector of a write op differs on 1 bits
+    BENCH FAIL
+
+Note that a release counts the design's own bench alone, which still leaves
+this mutant alive (29 of 30, against the bar of 26).
+
 Survivors
 ~~~~~~~~~
 
-Two mutants survive. Neither changes a port of ``emlu_top`` under any input
-sequence after reset, so no test is added for them.
+One mutant survives. It changes no port of ``emlu_top`` under any input
+sequence after reset, so no test is added for it.
 
 ``emlu_top`` mutant 95, ``u_stage1.stage_id_q[0]`` stuck at 1.
 ``stage_id_q`` has no reset and loads ``stage_id`` on every edge of the core
@@ -166,13 +235,6 @@ or written into memories whose power-up contents are undefined and which the
 software writes in full before a table is enabled. The scan chains that
 could load this flop with another value exist only in the layout, and the
 RTL ties ``scan_out`` low.
-
-``emlu_stage`` mutant 29, ``vector_q5[473]`` inverted. Bit 473 is
-metadata bit 89, which a stage copies from ``in_vector`` to ``out_vector``
-and never reads. The mutant is in every partition, so each pass inverts the
-bit eight times, and every lookup leaves ``u_stage7`` with its metadata
-restored, however many passes it takes. Only a bench of a single partition
-can see this at ``out_vector``, and through ``emlu_top`` no test can.
 
 Weaknesses
 ~~~~~~~~~~
@@ -187,3 +249,7 @@ reads inside the design, which the sign-off bench does not allow, so it is
 compiled only with ``EMLU_BENCH_INTERNAL`` and does not run in sign-off or
 CI. The assertion synchronizer itself is held by ``make
 check-reset-assertion`` on the synthesized netlist.
+
+The partition testbench has run on the RTL only, in the sign-off's design,
+bench, coverage and mutant checks. Its runs on the synthesized and routed
+netlists (the gate-level check) have not been made yet.
