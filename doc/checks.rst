@@ -216,6 +216,20 @@ leaves out the top's own cells, which the sign-off check already covers
 (under 1 mV), and the drop inside the partition, which the partition's run
 covers.
 
+Where the top's drop lies
+-------------------------
+
+``make ir-profile`` runs ``scripts/ir_profile`` on the sign-off IR check's
+own voltage and current files of each net (``IR_DIR``, by default the base
+top's whole run). It lists the node at which the check loads each partition,
+the worst node that is not one of those, the drop along that node's row of
+cells in 10 um bins, and the largest current on each M7 strap of the net over
+the partition nearest to it. A drop that comes from loading a partition at
+one node shows as a hump on the row centred on that node's column, and as two
+straps beside the node carrying far more than the partition's other straps.
+The script judges nothing, and fails when a file is missing or a line cannot
+be read (seen on a voltage file with one corrupted line).
+
 Hold buffers
 ------------
 
