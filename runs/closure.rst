@@ -158,3 +158,45 @@ The release run (``runs/release.rst``) rebuilt the same layouts from a clean
 checkout and ran the three whole runs to their ends: the partition passes,
 and the base top and the ECO revision fail on ``ir`` alone, every other
 check passing, routing, levels and goals among them.
+
+Whole runs with feed points on every strap
+------------------------------------------
+
+The base top's and the ECO revision's whole runs with the deck ran again
+side by side (``closure-3-top`` at 8 cores, ``closure-3-eco`` at 4) on the
+release layouts, now with the chip's feed points on the M7 straps at the
+die's east and west edges too (commit ``6b6639b``). The base top ends
+SIGNOFF OPEN, with ``ir`` its only open check and every other check passing
+with the release run's figures::
+
+    OPEN  ir           0 of 2 items passed, 7871 s
+        fail drop/VDD: 3.3737 % (at most 1.5), 23.6 mV at u_stage3 (88.344, 114.837) [open: tool: ...]
+        fail drop/VSS: 3.4114 % (at most 1.5), 23.9 mV at u_stage6 (267.624, 378.567) [open: tool: ...]
+        note: static, with ideal supplies: VDD at the 770 points of power.sources; VSS at the 770 points of power.sources
+    SIGNOFF OPEN emlu_top (not signed off): 28 passed; open: ir
+
+Its voltage and current files are the same as those of the IR check run
+alone (``ir-edge-sources``). ``make ir-profile`` reads them. The eight worst
+nodes of each net are still the partitions' terminals. The worst node that is
+not a terminal is 1.52% on VSS at ``u_arbiter.arb_vector_q[516]`` (84.8 um,
+575.4 um), in the first row of the north strip, right above ``u_stage0``'s
+terminal column. Along that row the drop rises and falls around the columns
+of the terminals:
+
+==========================  =====================  =====================
+Row y = 575.4 um            West column            East column
+==========================  =====================  =====================
+terminal column             10.7 mV (x 80 to 90)   10.5 mV (x 260 to 270)
+30 to 60 um from it         2.1 to 4.8 mV          1.4 to 4.3 mV
+edge of the die             0.9 mV                 0.5 mV
+==========================  =====================  =====================
+
+The current on the VSS straps over ``u_stage0`` shows why. The two straps
+beside its terminal (x 84.632 and 94.408 um) carry up to 5.0 and 3.7 mA, and
+the partition's other 16 straps a median of 0.13 mA. On VDD over ``u_stage3``
+it is 5.2 and 5.1 mA against 0.07 mA. The check brings the partition's whole
+56.88 mW to one node, so the straps beside it carry nearly all of it, and the
+top's cells above that node share their drop. A partition draws its current
+over its whole area, through all 18 straps, so the hump is the check's model
+and not the grid's. The pending rows now say so, and ``make
+check-ir-estimate`` (0.66% on each rail) still stands in for the figure.

@@ -50,3 +50,7 @@ release-1.0-top,emlu_top,sign-off (whole with deck; make signoff from a clean ch
 release-1.0-eco,emlu_top_eco,sign-off (whole with deck; make signoff from a clean checkout),+82.1,0,+13.3,,0,,39547,SIGNOFF FAIL on ir alone (same figures and grid as the base); 29 passed incl. frozen equiv rtl levels; 473.7 mW
 release-1.0-checks,emlu_top,project checks on the release build,+83.0,0,+7.2,,,,,flat timing skew 87.1 ps spread 78.9 ps; IR estimate 0.66%; hold buffers 2769 and 9858; ECO cells 8.02% clock +0.6 ps EQUIVALENT budgets PASS
 ir-edge-sources,emlu_top,sign-off (--only ir) on the release layout,,,,,,,,feed points on the edge straps too (6b6639b): terminals unchanged 3.37% VDD 3.41% VSS; west margin under 1 mV; worst other node 1.18% VDD 1.52% VSS beside a partition's centre column
+stage-bench,emlu_stage,sign-off (--only design bench coverage mutants),,,,,,,,partition testbench as [[extra_bench]]: mutants 30 of 30 and 20 of 20 (29 of 30 by the top's bench alone); mutant 29 caught by test=writes
+closure-3-top,emlu_top,sign-off (whole with deck),+137.2,0,+13.3,,0,,39457,SIGNOFF OPEN: ir alone and on its tool rows (3.37% VDD 3.41% VSS at the terminals; worst other node 1.52% VSS on the terminal column's hump per make ir-profile); 28 passed; feed points on every M7 strap
+closure-3-stage,emlu_stage,sign-off (whole with deck),+83.6,0,+13.6,,0,10302,,SIGNOFF PASS with the partition testbench; mutants 100% and 100% (96.7% and 100% by the top's bench alone); same layout as release-1.0-stage
+sdc-retest-2,emlu_top_eco,sign-off (--only sdc),,,,,,,,base SDCs in place of the revision's again with version 1.6d: sdc PASS 21 of 21; tool row stays
