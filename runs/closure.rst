@@ -175,6 +175,11 @@ with the release run's figures::
         note: static, with ideal supplies: VDD at the 770 points of power.sources; VSS at the 770 points of power.sources
     SIGNOFF OPEN emlu_top (not signed off): 28 passed; open: ir
 
+The ECO revision's run ends the same way, SIGNOFF OPEN with ``ir`` open on
+the same figures and 29 checks passing, among them frozen, equiv, rtl and
+levels (setup +82.1 ps, hold +13.3 ps). Its IR files give the same profile,
+since the revision keeps the base's grid.
+
 Its voltage and current files are the same as those of the IR check run
 alone (``ir-edge-sources``). ``make ir-profile`` reads them. The eight worst
 nodes of each net are still the partitions' terminals. The worst node that is

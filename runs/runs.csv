@@ -54,3 +54,4 @@ stage-bench,emlu_stage,sign-off (--only design bench coverage mutants),,,,,,,,pa
 closure-3-top,emlu_top,sign-off (whole with deck),+137.2,0,+13.3,,0,,39457,SIGNOFF OPEN: ir alone and on its tool rows (3.37% VDD 3.41% VSS at the terminals; worst other node 1.52% VSS on the terminal column's hump per make ir-profile); 28 passed; feed points on every M7 strap
 closure-3-stage,emlu_stage,sign-off (whole with deck),+83.6,0,+13.6,,0,10302,,SIGNOFF PASS with the partition testbench; mutants 100% and 100% (96.7% and 100% by the top's bench alone); same layout as release-1.0-stage
 sdc-retest-2,emlu_top_eco,sign-off (--only sdc),,,,,,,,base SDCs in place of the revision's again with version 1.6d: sdc PASS 21 of 21; tool row stays
+closure-3-eco,emlu_top_eco,sign-off (whole with deck),+82.1,0,+13.3,,0,,39547,SIGNOFF OPEN: ir alone and on its tool rows (same figures and IR profile as closure-3-top on the base's grid); 29 passed incl. frozen equiv rtl levels; 473.7 mW

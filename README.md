@@ -27,40 +27,42 @@ beside them.
 Release 1.0 is tagged `v1.0`. Its figures come from the release run
 `release-1.0` (`runs/release.rst`): one `make signoff` from a clean checkout
 of commit `f08e679`, which rebuilt every level to GDS and ran the sign-off
-command's whole run, with the deck, at each level. The commits after it change
-no RTL, constraint or layout script; they change the records, the
-documents, the sign-off configurations' power feed points and their
-generator (see below), the pending list, CI (the ECO budget check) and the
-make rule of the ECO revision's picture.
+command's whole run, with the deck, at each level. The partition passed, and
+both tops ended SIGNOFF FAIL on `ir` alone: that commit had no pending row
+for the top's IR yet, and its power configuration gave the straps at the
+die's edges no feed point, so the top's cells in the west margin read 1.57%.
+
+Later whole runs on the same layouts (`runs/closure.rst`, Whole runs with
+feed points on every strap) give the present state. The commits since the
+release change no RTL, constraint or layout script. They add feed points on
+the edge straps (`6b6639b`), the partition testbench, the IR profile and the
+records.
 
 | Level | Verdict | Open |
 |---|---|---|
-| partition `emlu_stage` | **SIGNOFF PASS** (`release-1.0-stage`) | nothing |
-| base top `emlu_top` | **SIGNOFF FAIL**, not signed off (`release-1.0-top`) | `ir` alone: 3.41% static drop against 1.5% (see below) |
-| ECO revision `emlu_top_eco` | **SIGNOFF FAIL**, not signed off (`release-1.0-eco`) | `ir` alone: the same 3.41%, on the base's grid |
+| partition `emlu_stage` | **SIGNOFF PASS** (`closure-3-stage`, commit `95d0608`; also `release-1.0-stage`) | nothing |
+| base top `emlu_top` | **SIGNOFF OPEN**, not signed off (`closure-3-top`, commit `bd4d012`) | `ir` alone, on its `tool:` rows |
+| ECO revision `emlu_top_eco` | **SIGNOFF OPEN**, not signed off (`closure-3-eco`, commit `bd4d012`) | `ir` alone, on its `tool:` rows; the port budget row below |
 
-The top's IR drop is open in both revisions, which share one grid: 3.37%
-on VDD and 3.41% on VSS against 1.5% in the release run. Its worst figures
-are the partitions' terminals, where the sign-off check loads each whole
-partition at one node, and most of that drop lies along the last 5 um of the
-partition's pins (the partition's own run reads 0.53%); these stand in
-`signoff/pending` as `tool:` rows with the evidence, and `make
-check-ir-estimate` (0.66% on each rail) stands in for them. In the release
-run the top's cells in the west margin read 1.57% on VSS too: the
-configuration gave the straps at the die's edges no feed point. With those
-points added after the release (commit `6b6639b`), the IR check alone on the
-same layout (run `ir-edge-sources`, not a sign-off) leaves the margin under
-1 mV, and the worst node that is not a terminal at 1.18% on VDD and 1.52%
-on VSS, beside a partition's centre node, where the lumped current runs; that
-VSS figure is 0.02 points over and not yet shown apart from the lumping. No
-whole run has the new feed points yet.
+Neither top is signed off. Their IR drop reads 3.37% on VDD and 3.41% on
+VSS against 1.5%, on one grid that both revisions share. The eight worst
+nodes of each net are the partitions' terminals, where the sign-off check
+loads each whole partition at one node, and most of that drop lies along the
+last 5 um of the partition's pins (the partition's own run reads 0.53%). The
+worst other node, 1.52% on VSS in the north strip's first row, sits on a hump
+of drop around a terminal's column, where the two straps beside the terminal
+carry up to 5 mA and the partition's other straps about 0.1 mA (`make
+ir-profile`). These stand in `signoff/pending` as `tool:` rows with that
+evidence, and `make check-ir-estimate` (0.66% on each rail), which spreads
+each partition's current over its area, stands in for them.
 
-Also open in `signoff/pending`: the sign-off's sdc check does not hold the
+Also in `signoff/pending`: the sign-off's sdc check does not hold the
 ECO revision to its named port budgets (it passed the revision with the
-base's 360/380 ps SDCs, again with its version 1.6d). That row is marked
-`tool:`, and `make check-eco-budgets`, which CI runs, stands in for it.
+base's 360/380 ps SDCs, twice with its version 1.6d, runs `sdc-retest-1.6d`
+and `sdc-retest-2`). That row is marked `tool:`, and `make
+check-eco-budgets`, which CI runs, stands in for it.
 
-Closed: every other check of the three whole runs, among them setup and
+Closed: every other check of the whole runs, among them setup and
 hold at every corner in both modes, LVS, the deck, routing with no marker,
 the partitions' levels check, the frozen check of the ECO revision, the
 outline goals and the mutants. The project's own checks: all pass on the release build (reset, latency, scan shift, targets, flat timing in both modes at SS and FF, the IR estimate, hold counts, and the ECO revision's cell count, clock comparison, equivalence and budgets; `runs/release.rst`).
@@ -77,7 +79,9 @@ review S2 (`runs/rtl_freeze.rst`).
 
 Figures come from the release run (`runs/release.rst`, commit `f08e679`) and
 the project's checks that `make signoff` ran after it on the same build,
-unless the last column names another run. Those runs are recorded in
+unless the last column names another run. The whole runs `closure-3-stage`,
+`closure-3-top` and `closure-3-eco` gave the same timing, power, IR and
+outline figures on the same layouts. Those runs are recorded in
 `runs/runs.csv` and `runs/signoff.csv`.
 
 | Target | Limit | Base revision | ECO revision | Run |
@@ -96,7 +100,7 @@ unless the last column names another run. Those runs are recorded in
 | channels | at most 12 um between neighbouring partitions | 4.05 um in a column, 8.64 um between the columns | same | `make check-targets` |
 | M7 kept for the chip | a third of the tracks | 1,854 of 5,562 blocked; top's wires on 2,394 of the 3,708 left | | `make check-targets` |
 | port-register skew, top | 5% or 30 ps | 12.3 ps | 11.7 ps | release-1.0-top, release-1.0-eco |
-| static IR drop | 1.5% partition, 1.5% top | 0.53% partition; top **3.41%** (open, see Status); 0.66% on each rail by the estimate | 3.41% (the base's grid) | release runs, `make check-ir-estimate` |
+| static IR drop | 1.5% partition, 1.5% top | 0.53% partition; top **3.41%** at a terminal, 1.52% elsewhere (open, see Status); 0.66% on each rail by the estimate | 3.41% (the base's grid) | closure-3 runs, `make ir-profile`, `make check-ir-estimate` |
 | power (workload) | stated SRAM power included | 56.9 mW partition; 473.7 mW unit | 473.7 mW unit | release runs |
 | hold buffers | as few as the causes allow | 2,769 partition (4,265 before), 9,858 top (20,097 before) | | `make check-hold-count` |
 | ECO changes | under 15% of the top's cells; no flop or clock cell | | 8.02% (3,166 of 39,465: 90 added, 2,680 moved, 396 resized); no flop, clock cell or partition changed | `make check-eco-cells` |
@@ -106,7 +110,7 @@ unless the last column names another run. Those runs are recorded in
 | reset assertion | synchronized before any register | 0 unsynchronized loads | unchanged logic | `make check-reset-assertion` |
 | scan shift | every chain | 8 chains of 7,869 to 7,919 flops, 0 wrong bits | unchanged chains | `make check-scan` |
 | coverage | 90% lines and branches | 100%, 100% | same RTL | release runs, CI |
-| mutants | 85% of 30, 70% of 20 | partition 96.7%, 100%; top 100%, 95% (survivors listed in `doc/verification.rst`) | same RTL | release runs |
+| mutants | 85% of 30, 70% of 20 | partition 100%, 100% with its own testbench (96.7%, 100% by the top's bench alone, which binds at a release); top 100%, 95% (the survivor is listed in `doc/verification.rst`) | same RTL | closure-3-stage, closure-3-top |
 
 ## Build and test
 
@@ -115,11 +119,11 @@ The test command, which CI runs, is:
     make ci
 
 It runs the sign-off command's lock, design and bench checks, coverage and
-the mutants on both levels, the partition's flow through placement with its
+the mutants on both levels (the partition's with its own testbench too), the partition's flow through placement with its
 layout checks, the equivalence proof of the placed partition netlist against
 the RTL, the early sign-off runs of both levels, the floorplan check and the
-ECO revision's port budgets in its constraints. It took about 15 minutes in
-a fresh clone. The ECO revision's other checks (cell count, clock
+ECO revision's port budgets in its constraints. It took about 12 minutes in
+a fresh clone of commit `d5a90cb`. The ECO revision's other checks (cell count, clock
 comparison, equivalence, sign-off) need the routed base top, about 20
 minutes of layout beyond CI's aim of 20 minutes, so they run in `make
 signoff`. `make` alone builds every level to GDS and the hand-off views
