@@ -182,3 +182,27 @@ hold-count-top:
 	    HOLD_SDC=$(HOLD_TOP_SDC) HOLD_SPEF=$(HOLD_TOP_SPEF) HOLD_PATHS=$(HOLD_DIR)/emlu_top.paths \
 	    HOLD_VIEWS_SS=$(HOLD_TOP_VIEWS)/emlu_stage_SS.lib HOLD_VIEWS_FF=$(HOLD_TOP_VIEWS)/emlu_stage_FF.lib)
 	@grep -E '^(hold|CHECK)' $(HOLD_DIR)/emlu_top.log
+
+# Partition testbench on netlists
+# The partition's own bench, with its three runs on the synthesized and on
+# the routed netlist. Each run leaves a log and the verdict reads all six.
+GATESIM_STAGE_SYNTH ?= $(STAGE_DIR)/1_synth.v
+GATESIM_STAGE_ROUTE ?= $(STAGE_DIR)/5_route.v
+GATESIM_STAGE_DIR := $(CHECK_DIR)/gatesim_stage
+GATESIM_STAGE_PERIOD := 0.943
+GATESIM_STAGE_RUNS := $(foreach netlist,synth route,$(foreach test,traffic writes reset,gatesim-stage-$(netlist)-$(test)))
+gatesim_stage_traffic := +test=traffic +seed=1 +stage=0
+gatesim_stage_writes := +test=writes +seed=2 +stage=5
+gatesim_stage_reset := +test=reset +seed=3 +stage=7
+
+.PHONY: gatesim-stage-bench $(GATESIM_STAGE_RUNS)
+
+gatesim-stage-bench: $(GATESIM_STAGE_RUNS)
+	@scripts/gatesim_stage $(patsubst gatesim-stage-%,$(GATESIM_STAGE_DIR)/%.log,$(GATESIM_STAGE_RUNS))
+
+$(GATESIM_STAGE_RUNS): gatesim-stage-%: $(KIT_MODELS)
+	@mkdir -p $(GATESIM_STAGE_DIR)
+	@printf '%s\n' $(MEMORY_MODELS) $(if $(filter synth-%,$*),$(GATESIM_STAGE_SYNTH),$(GATESIM_STAGE_ROUTE)) \
+	    tb/emlu_model.sv tb/emlu_stage_tb.sv $(gatesim_stage_$(lastword $(subst -, ,$*))) \
+	    +period_ns=$(GATESIM_STAGE_PERIOD) > $(GATESIM_STAGE_DIR)/$*.f
+	$(call run_sim,emlu_stage_tb,$(GATESIM_STAGE_DIR)/$*.f,$(GATESIM_STAGE_DIR)/$*.log,600,$(RTL_INC),$(KIT_MODELS))
