@@ -2,12 +2,13 @@ Project checks
 ==============
 
 The sign-off command judges most of the unit, from the testbench to DRC and
-LVS. Eight short scripts of our own cover what it does not measure: unknown
+LVS. Nine short scripts of our own cover what it does not measure: unknown
 values after reset, the synchronization of the reset's assertion, the fixed
 latencies, scan shift, the layout targets of the specification, flat timing
 across the hierarchy, an estimate of the top's IR drop that stands in for
-the sign-off figure (see below), and a count of the hold buffers by the
-kind of path they sit on. Each one ends with a line
+the sign-off figure (see below), a count of the hold buffers by the
+kind of path they sit on, and the partition testbench on the partition's
+netlists. Each one ends with a line
 
 ::
 
@@ -31,6 +32,8 @@ Target                       Script                Checks                       
 ``check-flat-timing``        ``flat_timing``       flat setup, hold and skew, SS and FF     0 ps, 0 ps, 100 ps
 ``check-ir-estimate``        ``ir_estimate``       top's drop to the partitions' pins       1.5% per rail
 ``check-hold-count``         ``hold_count``        hold buffers by kind of path and mode    none, counted only
+``gatesim-stage-bench``      ``gatesim_stage``     partition testbench, three runs on the   0 failed runs
+                                                   synthesized and the routed netlist
 ===========================  ====================  =======================================  ======================
 
 The simulations run in four states in the simulator, with the kit's cell
@@ -408,6 +411,9 @@ Check                        Bad input                                          
 ``check-flat-timing``        top SDC with an early net derate of 0.97                fails, derates differ
 ``check-ir-estimate``        the earlier layout's top, one strap pair in each band   2.20% on each rail
 ``check-hold-count``         the partition's placed database, before hold repair     fails, no hold buffer
+``gatesim-stage-bench``      routed partition, the buffer that drives                3 failed runs, "out_vector
+                             ``out_vector[473]`` made an inverter                    of a write op differs on 1
+                                                                                     bits" at cycle 11
 ``check-eco-cells``          the revision with the bar lowered to 5%                 9.03% of the top
 ``check-eco-cells``          an early revision that moved a clock buffer and a flop  1 clock cell, 1 flop
 ``check-eco-clock``          a copy with one clock buffer moved 20 um                1 clock cell differs

@@ -148,6 +148,19 @@ Every run fails with fewer than 50 final hits, 50 misses or 10 kept slots,
 and the reset run also with fewer than nine resets or 40 dropped slots. A run
 takes about 0.1 s in Verilator.
 
+The three runs also go through the partition's netlists with ``make
+gatesim-stage-bench``, on the synthesized and the routed netlist
+(``GATESIM_STAGE_SYNTH`` and ``GATESIM_STAGE_ROUTE``, by default
+``build/emlu_stage/1_synth.v`` and ``build/emlu_stage/5_route.v``). They run
+in the simulator in four states from an unknown start, with the kit's cell
+models, no cell delays and the SRAM models of ``tb/models``. The bench already
+holds the scan inputs that only the netlists have (``scan_en`` low,
+``scan_in`` at 0). On the netlists built from the sources of commit
+``9348047`` all six runs end with ``BENCH PASS`` and print the same figures
+as on the RTL, in 1.3 to 2.9 s each. A copy of the routed netlist with the
+buffer that drives ``out_vector[473]`` made an inverter fails every routed
+run at cycle 11, as the mutant below does on the RTL.
+
 Mutant results
 --------------
 
@@ -249,7 +262,3 @@ reads inside the design, which the sign-off bench does not allow, so it is
 compiled only with ``EMLU_BENCH_INTERNAL`` and does not run in sign-off or
 CI. The assertion synchronizer itself is held by ``make
 check-reset-assertion`` on the synthesized netlist.
-
-The partition testbench has run on the RTL only, in the sign-off's design,
-bench, coverage and mutant checks. Its runs on the synthesized and routed
-netlists (the gate-level check) have not been made yet.
