@@ -13,7 +13,7 @@ signoff:
 	status=0; \
 	$(MAKE) -k -j2 signoff-top signoff-eco SIGNOFF_RECORD=--record || status=1; \
 	$(MAKE) -k checks check-flat-timing check-ir-estimate check-hold-count \
-	    check-eco-cells check-eco-clock equiv-eco check-eco-budgets handoff \
+	    check-eco-cells check-eco-clock equiv-eco check-eco-budgets gatesim-stage-bench handoff \
 	    CHECK_STAGE_NETLIST=$(STAGE_DIR)/5_route.v TARGETS_STAGE_DEF=$(STAGE_DIR)/5_route.def \
 	    TARGETS_TOP_DEF=$(TOP_DIR)/6_repair.def \
 	    SCAN_STAGE_NETLIST=$(STAGE_DIR)/5_route.v SCAN_TOP_NETLIST=$(TOP_DIR)/6_repair.v || status=1; \
