@@ -65,7 +65,7 @@ check-eco-budgets`, which CI runs, stands in for it.
 Closed: every other check of the whole runs, among them setup and
 hold at every corner in both modes, LVS, the deck, routing with no marker,
 the partitions' levels check, the frozen check of the ECO revision, the
-outline goals and the mutants. The project's own checks all pass on the release build (reset, latency, scan shift, targets, flat timing in both modes at SS and FF, the IR estimate, hold counts, and the ECO revision's cell count, clock comparison, equivalence and budgets; `runs/release.rst`), and again on the main build of the same layouts at commit `d4ebd78` (run `checks-closure-3`), where the partition testbench also passes on the partition's synthesized and routed netlists (`make gatesim-stage-bench`).
+outline goals and the mutants. The project's own checks all pass on the release build (reset, latency, scan shift, targets, flat timing in both modes at SS and FF, the IR estimate, hold counts, and the ECO revision's cell count, clock comparison, equivalence and budgets; `runs/release.rst`), and again on the main build of the same layouts at commit `9348047` (run `checks-closure-3`), and the partition testbench passes on the partition's synthesized and routed netlists at `d4ebd78` (`make gatesim-stage-bench`).
 
 The flat-timing check measures the skew between joined registers without
 the clock uncertainty that the timer's report adds, leaves the clock gates'
