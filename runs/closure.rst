@@ -205,3 +205,26 @@ top's cells above that node share their drop. A partition draws its current
 over its whole area, through all 18 straps, so the hump is the check's model
 and not the grid's. The pending rows now say so, and ``make
 check-ir-estimate`` (0.66% on each rail) still stands in for the figure.
+
+To part the top's own cells from the partitions, the IR check ran alone once
+more with each partition's load set to 1 uW, the least it takes (run
+``ir-top-cells``, configuration ``runs/configs/ir_top_cells.toml``; a first
+start at 0 mW was refused). The top's own cells then give 1.20% on VSS and
+0.95% on VDD at worst, both in the south strip's top row, under ``u_stage3``
+and ``u_stage4`` (x 110 to 170 um, y 48.9 um). There the drop is spread
+evenly along the row and not tied to any terminal. At the nodes that the
+lumped load pushes up it is small:
+
+========================================  ==============  ===============
+Node                                      closure-3-top   ir-top-cells
+========================================  ==============  ===============
+``u_arbiter.arb_vector_q[516]``, VSS      1.52%           0.20%
+``load_slew14259`` (under ``u_stage3``'s
+terminal column), VSS                     1.47%           0.41%
+========================================  ==============  ===============
+
+The partitions' own current, spread as their layouts draw it, adds to the
+south strip's 1.20%, on the straps that both share. No check here adds the
+two. The strip's top row lies 5 um from the feed points at y = 43.9 um,
+and the estimate's worst point (0.66%) lies over the partitions, between
+feed points. This is a weakness of the evidence, not a measured miss.

@@ -56,3 +56,4 @@ closure-3-stage,emlu_stage,sign-off (whole with deck),+83.6,0,+13.6,,0,10302,,SI
 sdc-retest-2,emlu_top_eco,sign-off (--only sdc),,,,,,,,base SDCs in place of the revision's again with version 1.6d: sdc PASS 21 of 21; tool row stays
 closure-3-eco,emlu_top_eco,sign-off (whole with deck),+82.1,0,+13.3,,0,,39547,SIGNOFF OPEN: ir alone and on its tool rows (same figures and IR profile as closure-3-top on the base's grid); 29 passed incl. frozen equiv rtl levels; 473.7 mW
 checks-closure-3,emlu_top,project checks on the main build (the closure-3 layouts),+83.0,0,+7.2,,,,,all PASS: reset latency scan targets; flat timing skew 87.1 ps; IR estimate 0.66%; hold buffers 2769 and 9858; ECO cells 8.02% clock +0.6 ps budgets 470/500; ECO proof up to date from its stamp; partition testbench on both netlists 6 of 6
+ir-top-cells,emlu_top,sign-off (--only ir) with the partitions' load at 1 uW (runs/configs/ir_top_cells.toml),,,,,,,,the top's own cells alone: 1.20% VSS 0.95% VDD at the south strip's top row (x 110 to 170 um); 0.20% at the 1.52% node of closure-3-top and 0.41% at the 1.47% one below u_stage3's terminal; a first start with 0 mW was refused by the check

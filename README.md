@@ -54,7 +54,11 @@ of drop around a terminal's column, where the two straps beside the terminal
 carry up to 5 mA and the partition's other straps about 0.1 mA (`make
 ir-profile`). These stand in `signoff/pending` as `tool:` rows with that
 evidence, and `make check-ir-estimate` (0.66% on each rail), which spreads
-each partition's current over its area, stands in for them.
+each partition's current over its area, stands in for them. With the
+partitions' load set to 1 uW (run `ir-top-cells`), the top's own cells read
+1.20% at worst, in the south strip's top row. No check adds the partitions'
+spread current to that figure, which is a weakness of this evidence
+(`runs/closure.rst`).
 
 Also in `signoff/pending`: the sign-off's sdc check does not hold the
 ECO revision to its named port budgets (it passed the revision with the
