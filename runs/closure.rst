@@ -227,4 +227,11 @@ The partitions' own current, spread as their layouts draw it, adds to the
 south strip's 1.20%, on the straps that both share. No check here adds the
 two. The strip's top row lies 5 um from the feed points at y = 43.9 um,
 and the estimate's worst point (0.66%) lies over the partitions, between
-feed points. This is a weakness of the evidence, not a measured miss.
+feed points. A rough sum by hand, not a check: spread over its area,
+``u_stage3`` puts about 4.5 mA of its 81 mA on each of its 18 VSS straps,
+and the band between its south edge (y 51.3 um) and halfway to the next feed
+point (61.5 um) sends about 0.36 mA of that down to the feed point at 43.9 um.
+Through 5 um of strap at 0.74 ohm/um (M7 at 0.40 ohm per square, 0.544 um
+wide) that adds about 1.3 mV to the strip's 8.4 mV, or about 1.4% in all.
+That is under the 1.5% with little margin, and it is a weakness of the
+evidence, not a measured figure.

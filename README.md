@@ -57,8 +57,8 @@ evidence, and `make check-ir-estimate` (0.66% on each rail), which spreads
 each partition's current over its area, stands in for them. With the
 partitions' load set to 1 uW (run `ir-top-cells`), the top's own cells read
 1.20% at worst, in the south strip's top row. No check adds the partitions'
-spread current to that figure, which is a weakness of this evidence
-(`runs/closure.rst`).
+spread current to that figure; a rough sum by hand gives about 1.4% there,
+with little margin, which is a weakness of this evidence (`runs/closure.rst`).
 
 Also in `signoff/pending`: the sign-off's sdc check does not hold the
 ECO revision to its named port budgets (it passed the revision with the
