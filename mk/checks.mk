@@ -1,7 +1,7 @@
 # Project checks that the sign-off command does not make
 
 .PHONY: checks check-reset-x check-reset-assertion check-latency check-scan check-targets check-flat-timing targets-stage \
-    check-ir-estimate ir-profile \
+    check-ir-estimate ir-profile ir-top-cells check-ir-budget \
     targets-top flat-timing-func flat-timing-shift
 
 CHECK_DIR := $(BUILD)/checks
@@ -139,6 +139,25 @@ check-ir-estimate:
 	@scripts/ir_estimate --def $(IR_TOP_DEF) --lef $(STAGE_DIR)/emlu_stage.lef --config signoff/emlu_top.toml \
 	    --stage-report $(IR_STAGE_REPORT) --setrc $(PLATFORM_DIR)/setRC.tcl \
 	    --tech-lef $(KIT_LEF)/asap7_tech_1x_201209.lef | tee $(CHECK_DIR)/ir_estimate.log
+
+# The sign-off ir check of the routed top with every partition at 1 uW: the drop of the top's
+# own cells alone (signoff/emlu_top_cells.toml)
+IR_TOP_CELLS_DIR ?= $(BUILD)/signoff_top_cells
+
+ir-top-cells: $(TOP_GDS) $(TOP_DIR)/6_repair.def
+	signoff run signoff/emlu_top_cells.toml --only ir -j 2 --out $(IR_TOP_CELLS_DIR)
+
+# Both loads on the top's grid: the top's own cells' drop from that run plus the estimate of
+# the partitions' spread current, against the per-rail share on each net. It reads the estimate
+# only once the estimate has finished, whatever its own verdict.
+check-ir-budget:
+	@mkdir -p $(CHECK_DIR)
+	@status=0; scripts/ir_estimate --def $(IR_TOP_DEF) --lef $(STAGE_DIR)/emlu_stage.lef --config signoff/emlu_top.toml \
+	    --stage-report $(IR_STAGE_REPORT) --setrc $(PLATFORM_DIR)/setRC.tcl \
+	    --tech-lef $(KIT_LEF)/asap7_tech_1x_201209.lef > $(CHECK_DIR)/ir_budget_estimate.log || status=$$?; \
+	    if [ $$status -gt 1 ]; then cat $(CHECK_DIR)/ir_budget_estimate.log; exit $$status; fi
+	@scripts/ir_budget --top-cells $(IR_TOP_CELLS_DIR)/report.json --def $(IR_TOP_DEF) \
+	    --estimate $(CHECK_DIR)/ir_budget_estimate.log | tee $(CHECK_DIR)/ir_budget.log
 
 # Where the sign-off ir check's drop lies: its terminals, the worst other node, the
 # drop along that node's row and the current on the M7 straps over the partition

@@ -208,7 +208,8 @@ check-ir-estimate`` (0.66% on each rail) still stands in for the figure.
 
 To part the top's own cells from the partitions, the IR check ran alone once
 more with each partition's load set to 1 uW, the least it takes (run
-``ir-top-cells``, configuration ``runs/configs/ir_top_cells.toml``; a first
+``ir-top-cells``, configuration ``runs/configs/ir_top_cells.toml``, since moved to
+``signoff/emlu_top_cells.toml``; a first
 start at 0 mW was refused). The top's own cells then give 1.20% on VSS and
 0.95% on VDD at worst, both in the south strip's top row, under ``u_stage3``
 and ``u_stage4`` (x 110 to 170 um, y 48.9 um). There the drop is spread
