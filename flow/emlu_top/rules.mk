@@ -98,10 +98,21 @@ $(TOP_DIR)/final.png: $(TOP_DIR)/6_repair.def scripts/routed_picture.tcl
 	    || { tail -5 $(TOP_DIR)/logs/final_png.log; exit 1; }
 	@test -s $@
 
-$(TOP_DIR)/place.png: $(TOP_DIR)/3_place.def scripts/layout_picture.tcl
-	@PICTURE_LEFS='$(TOP_LEF_FILES)' PICTURE_DEF=$< PICTURE_RESOLUTION=0.5 PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
-	    openroad -exit scripts/layout_picture.tcl > $(TOP_DIR)/logs/place_png.log 2>&1 \
-	    || { tail -5 $(TOP_DIR)/logs/place_png.log; exit 1; }
+# The placed picture draws the top's own cells, coloured by module, which a viewer leaves out at
+# the scale of the whole die, and the partitions as outlines. The second routed picture zooms on
+# the north strip the same way, after routing.
+# The north strip, from just below its first row (573.21 um) to the die's north-east corner
+TOP_NORTH_STRIP := 570 355.968 702.81
+TOP_PICTURE_LEFS := $(foreach vt,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(STAGE_DIR)/emlu_stage.lef
+$(TOP_DIR)/place.png: $(TOP_DIR)/3_place.def scripts/module_picture.py
+	@python3 scripts/module_picture.py --def $< --lef $(TOP_PICTURE_LEFS) --out $@ --pixels-per-um 2 \
+	    > $(TOP_DIR)/logs/place_png.log 2>&1 || { tail -5 $(TOP_DIR)/logs/place_png.log; exit 1; }
+	@test -s $@
+
+$(TOP_DIR)/final_north.png: $(TOP_DIR)/6_repair.def scripts/module_picture.py
+	@python3 scripts/module_picture.py --def $< --lef $(TOP_PICTURE_LEFS) --out $@ --pixels-per-um 5 \
+	    --area 0 $(TOP_NORTH_STRIP) > $(TOP_DIR)/logs/final_north_png.log 2>&1 \
+	    || { tail -5 $(TOP_DIR)/logs/final_north_png.log; exit 1; }
 	@test -s $@
 
 synth-top: $(TOP_DIR)/1_synth.v
@@ -111,7 +122,7 @@ cts-top: $(TOP_DIR)/4_cts.odb
 route-top: $(TOP_DIR)/5_route.odb
 repair-top: $(TOP_DIR)/6_repair.odb
 gds-top: $(TOP_GDS)
-picture-top: $(TOP_DIR)/final.png $(TOP_DIR)/place.png
+picture-top: $(TOP_DIR)/final.png $(TOP_DIR)/place.png $(TOP_DIR)/final_north.png
 
 # The sign-off command's early run: constraints and taps on the placed DEF
 early-top: $(TOP_DIR)/3_place.def
