@@ -225,3 +225,30 @@ $(GATESIM_STAGE_RUNS): gatesim-stage-%: $(KIT_MODELS)
 	    tb/emlu_model.sv tb/emlu_stage_tb.sv $(gatesim_stage_$(lastword $(subst -, ,$*))) \
 	    +period_ns=$(GATESIM_STAGE_PERIOD) > $(GATESIM_STAGE_DIR)/$*.f
 	$(call run_sim,emlu_stage_tb,$(GATESIM_STAGE_DIR)/$*.f,$(GATESIM_STAGE_DIR)/$*.log,600,$(RTL_INC),$(KIT_MODELS))
+
+# The deck on the whole die
+# On a die of more than 36 windows of 10 um the sign-off drc check runs the deck on a draw of
+# them; make drc-seed-LEVEL-N runs it alone with --seed N (each in its own folder), and
+# check-drc-windows lists the windows that those runs checked and fails while any is left.
+.PHONY: check-drc-windows check-drc-windows-stage check-drc-windows-top
+DRC_SEED_JOBS ?= 2
+DRC_STAGE_RUNS ?= $(wildcard $(BUILD)/signoff_stage) $(sort $(wildcard $(BUILD)/drc_stage_seed*))
+DRC_TOP_RUNS ?= $(wildcard $(BUILD)/signoff_top) $(sort $(wildcard $(BUILD)/drc_top_seed*))
+
+drc-seed-stage-%:
+	signoff run signoff/emlu_stage.toml --only drc --seed $* -j $(DRC_SEED_JOBS) --out $(BUILD)/drc_stage_seed$*
+
+drc-seed-top-%:
+	signoff run signoff/emlu_top.toml --only drc --seed $* -j $(DRC_SEED_JOBS) --out $(BUILD)/drc_top_seed$*
+
+check-drc-windows: check-drc-windows-stage check-drc-windows-top
+
+check-drc-windows-stage:
+	@mkdir -p $(CHECK_DIR)
+	@scripts/drc_windows --gds $(STAGE_DIR)/emlu_stage.gds --top emlu_stage $(DRC_STAGE_RUNS) \
+	    | tee $(CHECK_DIR)/drc_windows_stage.log
+
+check-drc-windows-top:
+	@mkdir -p $(CHECK_DIR)
+	@scripts/drc_windows --gds $(TOP_DIR)/emlu_top.gds --top emlu_top $(DRC_TOP_RUNS) \
+	    | tee $(CHECK_DIR)/drc_windows_top.log
