@@ -299,3 +299,64 @@ every M7 strap, those at the edges too, and the sign-off configuration names
 each crossing as a source (``scripts/power_sources.py``). The 3% drop limit
 per rail is split into 1.5% in a partition and 1.5% at the top, since the
 two drops add.
+
+The top's own cells take the other half of the top's 1.5% with the
+partitions' spread current (``make check-ir-budget``), so their own drop is
+kept under 0.75% per rail.
+
+Mesh in the strips
+~~~~~~~~~~~~~~~~~~
+
+On M7 a strap of each net crosses a row every 5 to 10 um: the pairs stand
+5 um either side of each period boundary, and the chip's reserved stripe
+between two bands leaves 9.78 um between the nearest straps of one net. Each
+crossing carries a stack from the M2 rail to the strap. Rails of 18 nm are
+resistive: M1 at 1.268 ohm a square is 70.4 ohm/um, M2 at 0.832 is 46.2
+ohm/um, and the two in parallel 27.9 ohm/um. A rail fed at both ends of a
+span S with a current j per um drops j x r x S^2 / 8 at its middle.
+
+The current per row comes from the sign-off power check's instance file of
+run ``ir-top-cells`` on the closure-3 layout (``runs/power_grid.rst``). The
+chain repeaters under ``u_stage3``'s outputs fill the south strip's top four
+rows: 0.61, 0.51, 0.35 and 0.18 mW, nearly all of it between x = 100 and
+180 um. The VSS rail at y = 48.87 um serves the top two rows, 1.12 mW over
+80 um, which at 0.7 V is j = 20 uA per um of rail. With S = 9.78 um the
+rail alone drops 20e-6 x 27.9 x 9.78^2 / 8 = 6.7 mV, and the stack (whose V5
+has a single cut, 11.8 ohm, carrying 0.12 mA, 1.4 mV) and the M7 strap to
+the feed point (0.18 mA over 12.5 um of 0.74 ohm/um, about 1.6 mV) bring
+the run's worst to 8.4 mV, 1.20%. The rails were the largest share.
+
+The mesh cuts the rails' run. Vertical M5 straps (M5 rather than M3, which
+the cells' pins need) stand every P um for each net, and the rail's drop is then
+j x r x P^2 / 8. For it to stay under 0.5 mV at the hot rows' 20 uA/um:
+
+    P <= sqrt(8 x 0.5 mV / (20 uA/um x 27.9 ohm/um)) = 2.68 um
+
+so P = 2.4 um, 50 M5 tracks, a VDD and a VSS strap of 0.12 um with 0.072 um
+between them (0.312 um of the 2.4 um, 13% of M5's tracks in the strips).
+Each M5 strap then collects 2.4 um x 20 uA = 48 uA from a hot rail. It
+carries that current along the rows' height to a horizontal M6 strap, which
+carries it along the row to the nearest M7 strap. An M5 strap of 0.12 um is
+3.86 ohm/um (0.463 ohm a square); with M6 straps every 20 rows (5.4 um) no
+rail's current runs more than 2.7 um along M5, and the four hot rows put
+about 0.19 mA on the segment next to the M6 strap, about 1 mV at worst. The
+M6 straps are 0.288 um wide (1.32 ohm/um), which gives each crossing with an
+M5 strap two V5 cuts, and run at most 5 um to an M7 strap of their net. Two M6 straps of 0.288 um with 0.096 um between them take
+0.672 um of each 5.4 um, 12% of M6's tracks in the strips, where the chain
+bits use M4 and M6 along the south strip.
+
+The mesh stays off the partitions and out of the channels between stacked
+partitions, where the chain bits cross on M3 and M5, and reaches the strips'
+rows and the rows between the columns. It also reaches the north edge, up to
+0.24 um below it, where the ECO revision's result pins stand on M3 and M5
+(``doc/eco.rst``); those pins keep clear of the mesh's M5 straps, which end
+below them, and the revision's router reached every pin.
+
+Three grids were tried on the same netlist with the top's ir check at 1 uW
+per partition (``runs/power_grid.rst``): a third M7 pair on every inner
+period boundary took VSS only from 1.20% to 1.10%, because the reserved
+stripes still leave 9.78 um between straps; a mesh in the south strip and
+between the columns alone, which would have left the north strip's M3 and M5
+untouched, was refused by the grid generator (it could not connect the
+north strip's rails to a layer it had blocked, PDN-0179); the mesh above
+reads 0.46% on VSS and 0.43% on VDD.

@@ -106,7 +106,7 @@ reason = "the unit's reset pin, asserted at once and released on the core clock 
 # written by scripts/power_sources.py from build/emlu_top/2_floorplan.def: 39 M7 straps of each net, chip straps every 35.140 um
 [power]
 sources.VDD = [
-    ["M7", 0.656, 79.066], ["M7", 0.656, 114.207], ["M7", 0.656, 149.347], ["M7", 0.656, 184.488], ["M7", 0.656, 219.628], ["M7", 0.656, 254.769], ["M7", 0.656, 289.909], ["M7", 0.656, 325.050], ["M7", 0.656, 360.190], ["M7", 0.656, 395.331], ["M7", 0.656, 430.471], ["M7", 0.656, 465.612], ["M7", 0.656, 500.752], ["M7", 0.656, 535.893], ["M7", 0.656, 571.033],
+    ["M7", 0.976, 79.066], ["M7", 0.976, 114.207], ["M7", 0.976, 149.347], ["M7", 0.976, 184.488], ["M7", 0.976, 219.628], ["M7", 0.976, 254.769], ["M7", 0.976, 289.909], ["M7", 0.976, 325.050], ["M7", 0.976, 360.190], ["M7", 0.976, 395.331], ["M7", 0.976, 430.471], ["M7", 0.976, 465.612], ["M7", 0.976, 500.752], ["M7", 0.976, 535.893], ["M7", 0.976, 571.033],
     ["M7", 4.472, 8.785], ["M7", 4.472, 43.926], ["M7", 4.472, 79.066], ["M7", 4.472, 114.207], ["M7", 4.472, 149.347], ["M7", 4.472, 184.488], ["M7", 4.472, 219.628], ["M7", 4.472, 254.769], ["M7", 4.472, 289.909], ["M7", 4.472, 325.050], ["M7", 4.472, 360.190], ["M7", 4.472, 395.331], ["M7", 4.472, 430.471], ["M7", 4.472, 465.612], ["M7", 4.472, 500.752], ["M7", 4.472, 535.893], ["M7", 4.472, 571.033], ["M7", 4.472, 606.174], ["M7", 4.472, 641.314], ["M7", 4.472, 676.455],
     ["M7", 14.248, 8.785], ["M7", 14.248, 43.926], ["M7", 14.248, 79.066], ["M7", 14.248, 114.207], ["M7", 14.248, 149.347], ["M7", 14.248, 184.488], ["M7", 14.248, 219.628], ["M7", 14.248, 254.769], ["M7", 14.248, 289.909], ["M7", 14.248, 325.050], ["M7", 14.248, 360.190], ["M7", 14.248, 395.331], ["M7", 14.248, 430.471], ["M7", 14.248, 465.612], ["M7", 14.248, 500.752], ["M7", 14.248, 535.893], ["M7", 14.248, 571.033], ["M7", 14.248, 606.174], ["M7", 14.248, 641.314], ["M7", 14.248, 676.455],
     ["M7", 24.248, 8.785], ["M7", 24.248, 43.926], ["M7", 24.248, 79.066], ["M7", 24.248, 114.207], ["M7", 24.248, 149.347], ["M7", 24.248, 184.488], ["M7", 24.248, 219.628], ["M7", 24.248, 254.769], ["M7", 24.248, 289.909], ["M7", 24.248, 325.050], ["M7", 24.248, 360.190], ["M7", 24.248, 395.331], ["M7", 24.248, 430.471], ["M7", 24.248, 465.612], ["M7", 24.248, 500.752], ["M7", 24.248, 535.893], ["M7", 24.248, 571.033], ["M7", 24.248, 606.174], ["M7", 24.248, 641.314], ["M7", 24.248, 676.455],
@@ -144,10 +144,10 @@ sources.VDD = [
     ["M7", 330.664, 8.785], ["M7", 330.664, 43.926], ["M7", 330.664, 79.066], ["M7", 330.664, 114.207], ["M7", 330.664, 149.347], ["M7", 330.664, 184.488], ["M7", 330.664, 219.628], ["M7", 330.664, 254.769], ["M7", 330.664, 289.909], ["M7", 330.664, 325.050], ["M7", 330.664, 360.190], ["M7", 330.664, 395.331], ["M7", 330.664, 430.471], ["M7", 330.664, 465.612], ["M7", 330.664, 500.752], ["M7", 330.664, 535.893], ["M7", 330.664, 571.033], ["M7", 330.664, 606.174], ["M7", 330.664, 641.314], ["M7", 330.664, 676.455],
     ["M7", 340.664, 8.785], ["M7", 340.664, 43.926], ["M7", 340.664, 79.066], ["M7", 340.664, 114.207], ["M7", 340.664, 149.347], ["M7", 340.664, 184.488], ["M7", 340.664, 219.628], ["M7", 340.664, 254.769], ["M7", 340.664, 289.909], ["M7", 340.664, 325.050], ["M7", 340.664, 360.190], ["M7", 340.664, 395.331], ["M7", 340.664, 430.471], ["M7", 340.664, 465.612], ["M7", 340.664, 500.752], ["M7", 340.664, 535.893], ["M7", 340.664, 571.033], ["M7", 340.664, 606.174], ["M7", 340.664, 641.314], ["M7", 340.664, 676.455],
     ["M7", 350.440, 8.785], ["M7", 350.440, 43.926], ["M7", 350.440, 79.066], ["M7", 350.440, 114.207], ["M7", 350.440, 149.347], ["M7", 350.440, 184.488], ["M7", 350.440, 219.628], ["M7", 350.440, 254.769], ["M7", 350.440, 289.909], ["M7", 350.440, 325.050], ["M7", 350.440, 360.190], ["M7", 350.440, 395.331], ["M7", 350.440, 430.471], ["M7", 350.440, 465.612], ["M7", 350.440, 500.752], ["M7", 350.440, 535.893], ["M7", 350.440, 571.033], ["M7", 350.440, 606.174], ["M7", 350.440, 641.314], ["M7", 350.440, 676.455],
-    ["M7", 354.704, 79.066], ["M7", 354.704, 114.207], ["M7", 354.704, 149.347], ["M7", 354.704, 184.488], ["M7", 354.704, 219.628], ["M7", 354.704, 254.769], ["M7", 354.704, 289.909], ["M7", 354.704, 325.050], ["M7", 354.704, 360.190], ["M7", 354.704, 395.331], ["M7", 354.704, 430.471], ["M7", 354.704, 465.612], ["M7", 354.704, 500.752], ["M7", 354.704, 535.893], ["M7", 354.704, 571.033],
+    ["M7", 353.936, 79.066], ["M7", 353.936, 114.207], ["M7", 353.936, 149.347], ["M7", 353.936, 184.488], ["M7", 353.936, 219.628], ["M7", 353.936, 254.769], ["M7", 353.936, 289.909], ["M7", 353.936, 325.050], ["M7", 353.936, 360.190], ["M7", 353.936, 395.331], ["M7", 353.936, 430.471], ["M7", 353.936, 465.612], ["M7", 353.936, 500.752], ["M7", 353.936, 535.893], ["M7", 353.936, 571.033],
 ]
 sources.VSS = [
-    ["M7", 1.296, 61.496], ["M7", 1.296, 96.636], ["M7", 1.296, 131.777], ["M7", 1.296, 166.917], ["M7", 1.296, 202.058], ["M7", 1.296, 237.198], ["M7", 1.296, 272.339], ["M7", 1.296, 307.479], ["M7", 1.296, 342.620], ["M7", 1.296, 377.760], ["M7", 1.296, 412.901], ["M7", 1.296, 448.041], ["M7", 1.296, 483.182], ["M7", 1.296, 518.322], ["M7", 1.296, 553.463],
+    ["M7", 2.064, 61.496], ["M7", 2.064, 96.636], ["M7", 2.064, 131.777], ["M7", 2.064, 166.917], ["M7", 2.064, 202.058], ["M7", 2.064, 237.198], ["M7", 2.064, 272.339], ["M7", 2.064, 307.479], ["M7", 2.064, 342.620], ["M7", 2.064, 377.760], ["M7", 2.064, 412.901], ["M7", 2.064, 448.041], ["M7", 2.064, 483.182], ["M7", 2.064, 518.322], ["M7", 2.064, 553.463],
     ["M7", 5.528, 26.355], ["M7", 5.528, 61.496], ["M7", 5.528, 96.636], ["M7", 5.528, 131.777], ["M7", 5.528, 166.917], ["M7", 5.528, 202.058], ["M7", 5.528, 237.198], ["M7", 5.528, 272.339], ["M7", 5.528, 307.479], ["M7", 5.528, 342.620], ["M7", 5.528, 377.760], ["M7", 5.528, 412.901], ["M7", 5.528, 448.041], ["M7", 5.528, 483.182], ["M7", 5.528, 518.322], ["M7", 5.528, 553.463], ["M7", 5.528, 588.603], ["M7", 5.528, 623.744], ["M7", 5.528, 658.884], ["M7", 5.528, 694.025],
     ["M7", 15.304, 26.355], ["M7", 15.304, 61.496], ["M7", 15.304, 96.636], ["M7", 15.304, 131.777], ["M7", 15.304, 166.917], ["M7", 15.304, 202.058], ["M7", 15.304, 237.198], ["M7", 15.304, 272.339], ["M7", 15.304, 307.479], ["M7", 15.304, 342.620], ["M7", 15.304, 377.760], ["M7", 15.304, 412.901], ["M7", 15.304, 448.041], ["M7", 15.304, 483.182], ["M7", 15.304, 518.322], ["M7", 15.304, 553.463], ["M7", 15.304, 588.603], ["M7", 15.304, 623.744], ["M7", 15.304, 658.884], ["M7", 15.304, 694.025],
     ["M7", 25.304, 26.355], ["M7", 25.304, 61.496], ["M7", 25.304, 96.636], ["M7", 25.304, 131.777], ["M7", 25.304, 166.917], ["M7", 25.304, 202.058], ["M7", 25.304, 237.198], ["M7", 25.304, 272.339], ["M7", 25.304, 307.479], ["M7", 25.304, 342.620], ["M7", 25.304, 377.760], ["M7", 25.304, 412.901], ["M7", 25.304, 448.041], ["M7", 25.304, 483.182], ["M7", 25.304, 518.322], ["M7", 25.304, 553.463], ["M7", 25.304, 588.603], ["M7", 25.304, 623.744], ["M7", 25.304, 658.884], ["M7", 25.304, 694.025],
@@ -185,5 +185,5 @@ sources.VSS = [
     ["M7", 331.720, 26.355], ["M7", 331.720, 61.496], ["M7", 331.720, 96.636], ["M7", 331.720, 131.777], ["M7", 331.720, 166.917], ["M7", 331.720, 202.058], ["M7", 331.720, 237.198], ["M7", 331.720, 272.339], ["M7", 331.720, 307.479], ["M7", 331.720, 342.620], ["M7", 331.720, 377.760], ["M7", 331.720, 412.901], ["M7", 331.720, 448.041], ["M7", 331.720, 483.182], ["M7", 331.720, 518.322], ["M7", 331.720, 553.463], ["M7", 331.720, 588.603], ["M7", 331.720, 623.744], ["M7", 331.720, 658.884], ["M7", 331.720, 694.025],
     ["M7", 341.720, 26.355], ["M7", 341.720, 61.496], ["M7", 341.720, 96.636], ["M7", 341.720, 131.777], ["M7", 341.720, 166.917], ["M7", 341.720, 202.058], ["M7", 341.720, 237.198], ["M7", 341.720, 272.339], ["M7", 341.720, 307.479], ["M7", 341.720, 342.620], ["M7", 341.720, 377.760], ["M7", 341.720, 412.901], ["M7", 341.720, 448.041], ["M7", 341.720, 483.182], ["M7", 341.720, 518.322], ["M7", 341.720, 553.463], ["M7", 341.720, 588.603], ["M7", 341.720, 623.744], ["M7", 341.720, 658.884], ["M7", 341.720, 694.025],
     ["M7", 351.496, 26.355], ["M7", 351.496, 61.496], ["M7", 351.496, 96.636], ["M7", 351.496, 131.777], ["M7", 351.496, 166.917], ["M7", 351.496, 202.058], ["M7", 351.496, 237.198], ["M7", 351.496, 272.339], ["M7", 351.496, 307.479], ["M7", 351.496, 342.620], ["M7", 351.496, 377.760], ["M7", 351.496, 412.901], ["M7", 351.496, 448.041], ["M7", 351.496, 483.182], ["M7", 351.496, 518.322], ["M7", 351.496, 553.463], ["M7", 351.496, 588.603], ["M7", 351.496, 623.744], ["M7", 351.496, 658.884], ["M7", 351.496, 694.025],
-    ["M7", 355.344, 61.496], ["M7", 355.344, 96.636], ["M7", 355.344, 131.777], ["M7", 355.344, 166.917], ["M7", 355.344, 202.058], ["M7", 355.344, 237.198], ["M7", 355.344, 272.339], ["M7", 355.344, 307.479], ["M7", 355.344, 342.620], ["M7", 355.344, 377.760], ["M7", 355.344, 412.901], ["M7", 355.344, 448.041], ["M7", 355.344, 483.182], ["M7", 355.344, 518.322], ["M7", 355.344, 553.463],
+    ["M7", 355.024, 61.496], ["M7", 355.024, 96.636], ["M7", 355.024, 131.777], ["M7", 355.024, 166.917], ["M7", 355.024, 202.058], ["M7", 355.024, 237.198], ["M7", 355.024, 272.339], ["M7", 355.024, 307.479], ["M7", 355.024, 342.620], ["M7", 355.024, 377.760], ["M7", 355.024, 412.901], ["M7", 355.024, 448.041], ["M7", 355.024, 483.182], ["M7", 355.024, 518.322], ["M7", 355.024, 553.463],
 ]

@@ -31,7 +31,22 @@ set middle_boundary [expr {round($die_width / 2 / $reserve_period) * $reserve_pe
 add_pdn_stripe -grid top -layer M7 -width $strap_width -spacing $strap_spacing -starts_with POWER \
     -pitch $reserve_period -offset [expr {$middle_boundary - ($strap_width + $strap_spacing) / 2}] \
     -number_of_straps 1
+# Mesh in the strips and the rows between the columns. A strap of each net crosses the rows only
+# every 5 to 10 um on M7, and the chain repeaters in the south strip's top rows draw up to 20 uA
+# per um of rail, which the 18 nm rails carried to the stacks with 8.4 mV of drop. M5 straps
+# across the rows every 2.4 um (a pair of 0.12 um) cut a rail's run to 1.2 um either way, and
+# M6 straps along the rows every 5.4 um (20 rows, a pair of 0.288 um) carry the current to the
+# M7 straps. The plan's Power section derives the pitches from the current per row.
+set mesh_pitch 2.4
+set mesh_rows 20
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $mesh_pitch -offset [expr {$mesh_pitch / 2}] \
+    -starts_with POWER -snap_to_grid
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch [expr {$mesh_rows * $row_height}] \
+    -offset [expr {$mesh_rows * $row_height / 2}] -starts_with POWER -snap_to_grid
 add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
 # The stacks from the rails keep their V6 cuts 78 nm apart, as at the partitions below.
 add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.078 0.078}
 
@@ -41,4 +56,19 @@ add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.078 0.078}
 define_pdn_grid -name stages -macro -cells emlu_stage -voltage_domains CORE
 add_pdn_connect -grid stages -layers {M6 M7} -cut_pitch {0.078 0.078}
 
+# The mesh stays off the partitions and out of the channels between stacked partitions, where
+# the chain bits cross on M3 and M5: M5 and M6 are blocked there while the grid is built. The
+# south strip and the north strip keep theirs up to the partitions' edges.
+set mesh_blocks {}
+set reach [expr {round($channel * $dbu)}]
+foreach name $stages {
+    set box [[$block findInst $name] getBBox]
+    set low [expr {[$box yMin] > round(($south_strip + 1.0) * $dbu) ? [$box yMin] - $reach : [$box yMin]}]
+    set high [expr {[$box yMax] < round(($stack_top - 1.0) * $dbu) ? [$box yMax] + $reach : [$box yMax]}]
+    foreach level {M5 M6} {
+        lappend mesh_blocks [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $level] \
+            [$box xMin] $low [$box xMax] $high]
+    }
+}
 pdngen
+foreach obstruction $mesh_blocks { odb::dbObstruction_destroy $obstruction }
