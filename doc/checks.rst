@@ -2,13 +2,14 @@ Project checks
 ==============
 
 The sign-off command judges most of the unit, from the testbench to DRC and
-LVS. Nine short scripts of our own cover what it does not measure: unknown
+LVS. Eleven short scripts of our own cover what it does not measure: unknown
 values after reset, the synchronization of the reset's assertion, the fixed
 latencies, scan shift, the layout targets of the specification, flat timing
-across the hierarchy, an estimate of the top's IR drop that stands in for
-the sign-off figure (see below), a count of the hold buffers by the
-kind of path they sit on, and the partition testbench on the partition's
-netlists. Each one ends with a line
+across the hierarchy, an estimate of the top's IR drop and the sum with the
+top's own cells that stands in for the sign-off figure (see below), a count
+of the hold buffers by the kind of path they sit on, the partition testbench
+on the partition's netlists, and the windows of each die that the sign-off
+deck has checked over its seeded runs. Each one ends with a line
 
 ::
 
@@ -31,9 +32,13 @@ Target                       Script                Checks                       
 ``check-targets``            ``design_targets``    SLVT share, channels, M7 tracks          35%, 12 um, two thirds
 ``check-flat-timing``        ``flat_timing``       flat setup, hold and skew, SS and FF     0 ps, 0 ps, 100 ps
 ``check-ir-estimate``        ``ir_estimate``       top's drop to the partitions' pins       1.5% per rail
+``check-ir-budget``          ``ir_budget``         top's own cells plus the partitions'     1.5% per rail
+                                                   spread current
 ``check-hold-count``         ``hold_count``        hold buffers by kind of path and mode    none, counted only
 ``gatesim-stage-bench``      ``gatesim_stage``     partition testbench, three runs on the   0 failed runs
                                                    synthesized and the routed netlist
+``check-drc-windows``        ``drc_windows``       each die's 10 um windows that the        every window
+                                                   deck checked over its seeded runs
 ===========================  ====================  =======================================  ======================
 
 The simulations run in four states in the simulator, with the kit's cell
@@ -215,9 +220,55 @@ ends. The drops of that strap, of the V6 cuts where it crosses an M6 pin,
 and of the M6 pin between two crossings (or beyond the outermost, fed from
 one end) are added, each at its worst place. Sheet and cut resistances are
 read from the kit's ``setRC.tcl`` and its technology LEF. The estimate
-leaves out the top's own cells, which the sign-off check already covers
-(under 1 mV), and the drop inside the partition, which the partition's run
-covers.
+leaves out the top's own cells, and the drop inside the partition, which the
+partition's run covers.
+
+The top's own cells are not small beside it: on the closure-3 grid they
+alone dropped 8.4 mV (1.20%) in the south strip's top rows (run
+``ir-top-cells``), so the estimate alone does not stand in for the top.
+
+Top IR budget
+-------------
+
+``make check-ir-budget`` adds the two loads on the top's grid, each taken
+alone:
+
+- the top's own cells: ``make ir-top-cells`` runs the sign-off ir check on
+  the routed top with ``signoff/emlu_top_cells.toml``, which sets each
+  partition's load to 1 uW, the least the check takes (against 56.88 mW).
+  The check then judges only the current of the top's own cells, on the
+  real grid and feed points. ``scripts/ir_budget`` reads the worst drop of
+  each net from that run's ``report.json``, and first holds the run to the
+  routed DEF in place by the checksum that the report lists;
+- the partitions: ``scripts/ir_estimate`` as above, whose worst drop of
+  each net is read from its log once it has finished.
+
+The grid is linear, so at any node the drop with both loads is the sum of
+the two drops there, and the sum of the two worsts is never below it. The
+check passes when that sum is within 1.5% on each net. It fails when the
+run's report is missing, names another run or another DEF, lacks an ir item
+or cannot be read, and when the estimate stops before its verdict line.
+``make signoff`` runs ``ir-top-cells`` beside the two tops' whole runs and
+this check among the project's checks.
+
+Deck coverage
+-------------
+
+On a die of more than 36 windows of 10 um the sign-off drc check runs the
+deck on 36 windows or a fifth, whichever is more, drawn with a weight for
+the windows that hold more wires, and another ``--seed`` draws others.
+``make drc-seed-stage-N`` and ``make drc-seed-top-N`` run the check alone
+with seed N, each in its own folder (``build/drc_LEVEL_seedN``). The
+check writes each window that it checked as ``drc/windowN.gds`` but does
+not list them. ``scripts/drc_windows`` places each such file on the die's
+grid of windows, the GDS outline cut into ceil(size / 10 um) columns and
+lines as the command's help describes, by its small shapes: at least 90% of
+their centres must lie in one window widened by 1.6 um (the cut's margin of
+0.6 um and half a small shape; the file also holds the tap nearest to the
+window), and no other window may hold as many. ``make check-drc-windows``
+prints the windows of each run (the level's whole run too), how many are
+new, the union, a map, and the windows never checked, and fails while any
+is left, or when a run lacks its report or a file cannot be placed.
 
 Where the top's drop lies
 -------------------------
@@ -410,6 +461,11 @@ Check                        Bad input                                          
 ``check-flat-timing``        routed ``closure-1`` top (registers 33 ps early)        hold skew 117.6 ps
 ``check-flat-timing``        top SDC with an early net derate of 0.97                fails, derates differ
 ``check-ir-estimate``        the earlier layout's top, one strap pair in each band   2.20% on each rail
+``check-ir-budget``          the closure-3 top (no mesh in the strips)               1.61% VDD, 1.86% VSS
+``check-ir-budget``          a top-cells report of another layout's DEF              fails, "run on another
+                                                                                     DEF"
+``check-ir-budget``          the estimate's log cut before its verdict line          fails, "did not finish"
+``check-drc-windows``        the partition's seeds 1 to 6                            125 of 234 windows
 ``check-hold-count``         the partition's placed database, before hold repair     fails, no hold buffer
 ``gatesim-stage-bench``      routed partition, the buffer that drives                3 failed runs, "out_vector
                              ``out_vector[473]`` made an inverter                    of a write op differs on 1

@@ -57,3 +57,10 @@ sdc-retest-2,emlu_top_eco,sign-off (--only sdc),,,,,,,,base SDCs in place of the
 closure-3-eco,emlu_top_eco,sign-off (whole with deck),+82.1,0,+13.3,,0,,39547,SIGNOFF OPEN: ir alone and on its tool rows (same figures and IR profile as closure-3-top on the base's grid); 29 passed incl. frozen equiv rtl levels; 473.7 mW
 checks-closure-3,emlu_top,project checks on the main build (the closure-3 layouts),+83.0,0,+7.2,,,,,all PASS: reset latency scan targets; flat timing skew 87.1 ps; IR estimate 0.66%; hold buffers 2769 and 9858; ECO cells 8.02% clock +0.6 ps budgets 470/500; ECO proof up to date from its stamp; partition testbench on both netlists 6 of 6
 ir-top-cells,emlu_top,sign-off (--only ir) with the partitions' load at 1 uW (runs/configs/ir_top_cells.toml),,,,,,,,the top's own cells alone: 1.20% VSS 0.95% VDD at the south strip's top row (x 110 to 170 um); 0.20% at the 1.52% node of closure-3-top and 0.41% at the 1.47% one below u_stage3's terminal; a first start with 0 mW was refused by the check
+ir-top-cells-2,emlu_top,sign-off (--only ir) with the partitions at 1 uW on the closure-3 layout rebuilt from e430fa2,,,,,,,,same figures as ir-top-cells: 1.20% VSS 0.95% VDD in the south strip's top row; 1.66 mW of chain repeaters in its top four rows; rails 6.7 mV of the 8.4 mV (runs/power_grid.rst)
+ir-grid-m7,emlu_top,flow from the floorplan + sign-off (--only ir) at 1 uW per partition: a third M7 pair on each inner period boundary,+99.7,,+14.1,,0,,,1.10% VSS 0.79% VDD; worst at the rows between the columns (175.0 51.6); not taken
+grid-south-mesh,emlu_top,floorplan: M5/M6 mesh in the south strip and between the columns only,,,,,,,,refused by the grid generator: PDN-0179 unable to repair all channels (the north strip's rails without M5); not taken
+ir-grid-mesh,emlu_top,flow from the floorplan + sign-off (--only ir) at 1 uW per partition: M5/M6 mesh in the strips (commit 3ac7978),+82.1,,+14.0,,0,,,0.46% VSS 0.43% VDD; taken
+ir-budget-closure3,emlu_top,make check-ir-budget on the closure-3 layout,,,,,,,,FAIL 1.61% VDD 1.86% VSS (top's own cells 0.95/1.20 + estimate 0.66)
+ir-budget-mesh,emlu_top,make check-ir-budget on the mesh layout (commit 3ac7978),,,,,,,,PASS 1.09% VDD 1.12% VSS (top's own cells 0.43/0.46 + estimate 0.66)
+eco-mesh,emlu_top_eco,make eco-revision and its checks on the mesh base (commit 3ac7978),+49.0,,+14.0,,0,,,cells 8.52% (no flop clock or partition change); clock +0.2/+0.1 ps; budgets 470/500; EQUIVALENT

@@ -94,7 +94,7 @@ def main():
         box = db.DBox(int(x) / scale, int(y) / scale, int(x) / scale + width, int(y) / scale + height)
         if master in blocks:
             frame(top.shapes(outline), box)
-            top.shapes(names).insert(db.DText(name.replace("\\", ""), db.DTrans(box.center())))
+            top.shapes(names).insert(db.DText(name.replace("\\", ""), db.DTrans(box.center()), 6.0, -1))
             continue
         plain = name.replace("\\", "")
         group = next(index for index, (prefix, _, _) in enumerate(GROUPS) if plain.startswith(prefix))
@@ -105,12 +105,13 @@ def main():
     for (prefix, label, _), points in zip(GROUPS, centres):
         if prefix and points:
             middle = db.DPoint(sorted(p.x for p in points)[len(points) // 2], sorted(p.y for p in points)[len(points) // 2])
-            top.shapes(names).insert(db.DText(label, db.DTrans(middle)))
+            top.shapes(names).insert(db.DText(label, db.DTrans(middle), 3.0, -1))
 
     view = lay.LayoutView()
     view.show_layout(layout, False)
     view.set_config("background-color", "#000000")
-    view.set_config("text-font", "0")
+    view.set_config("text-font", "2")
+    view.set_config("apply-text-trans", "true")
     view.set_config("grid-visible", "false")
     view.set_config("default-text-size", "4")
     view.set_config("text-color", "#ffffff")
