@@ -232,8 +232,8 @@ $(GATESIM_STAGE_RUNS): gatesim-stage-%: $(KIT_MODELS)
 # check-drc-windows lists the windows that those runs checked and fails while any is left.
 .PHONY: check-drc-windows check-drc-windows-stage check-drc-windows-top
 DRC_SEED_JOBS ?= 2
-DRC_STAGE_RUNS ?= $(wildcard $(BUILD)/signoff_stage) $(sort $(wildcard $(BUILD)/drc_stage_seed*))
-DRC_TOP_RUNS ?= $(wildcard $(BUILD)/signoff_top) $(sort $(wildcard $(BUILD)/drc_top_seed*))
+DRC_STAGE_RUNS ?= $(wildcard $(BUILD)/signoff_stage) $(shell ls -d $(BUILD)/drc_stage_seed* 2>/dev/null | sort -V)
+DRC_TOP_RUNS ?= $(wildcard $(BUILD)/signoff_top) $(shell ls -d $(BUILD)/drc_top_seed* 2>/dev/null | sort -V)
 
 drc-seed-stage-%:
 	signoff run signoff/emlu_stage.toml --only drc --seed $* -j $(DRC_SEED_JOBS) --out $(BUILD)/drc_stage_seed$*
