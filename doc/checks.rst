@@ -391,7 +391,9 @@ port, so 5% derate on the whole insertion stands against each of them.
 Results
 -------
 
-These are the figures of the release build (run ``release-1.0``, a clean
+Release 1.1's figures (run ``release-1.1``, a clean checkout of commit
+``11efcf2``, with the top's mesh) are in ``runs/release_1_1.rst``, Project
+checks. The figures below are release 1.0's (run ``release-1.0``, a clean
 checkout of commit ``f08e679``, ``runs/release.rst``): the same command line
 as ``make signoff``'s last step, run on that build once its two top runs had
 written their parasitics. Its routed databases have the same content as

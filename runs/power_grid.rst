@@ -70,17 +70,17 @@ Each attempt changed only ``flow/emlu_top/pdn.tcl``, and ran the flow from
 the floorplan to the routed repair and GDS, then the ir run on that layout.
 The feed points follow the M7 straps (``scripts/power_sources.py``).
 
-=============================  ========  ========  ==================================  =======  ======
-Grid (run)                     VSS       VDD       Worst node                          Setup    Hold
-=============================  ========  ========  ==================================  =======  ======
-closure-3 (``ir-top-cells-2``) 1.20%     0.95%     south strip top row, x 119.5        +104.9   +14.2
-third M7 pair on each inner    1.10%     0.79%     rows between the columns,           +99.7    +14.1
-boundary (``ir-grid-m7``)                          (175.0, 51.6)
-mesh in the south strip and    --        --        refused by the grid generator       --       --
+=================================  ========  ========  ==================================  =======  ======
+Grid (run)                         VSS       VDD       Worst node                          Setup    Hold
+=================================  ========  ========  ==================================  =======  ======
+closure-3 (``ir-top-cells-2``)     1.20%     0.95%     south strip top row, x 119.5        +104.9   +14.2
+third M7 pair on each inner        1.10%     0.79%     rows between the columns,           +99.7    +14.1
+boundary (``ir-grid-m7``)                              (175.0, 51.6)
+mesh in the south strip and        --        --        refused by the grid generator       --       --
 between the columns only
-M5/M6 mesh in the strips       0.46%     0.43%     south strip top row, x 118.0        +82.1    +14.0
-(``ir-grid-mesh``)                                 (VSS); north strip west (VDD)
-=============================  ========  ========  ==================================  =======  ======
+M5/M6 mesh in the strips           0.46%     0.43%     south strip top row, x 118.0        +82.1    +14.0
+(``ir-grid-mesh``)                                     (VSS); north strip west (VDD)
+=================================  ========  ========  ==================================  =======  ======
 
 Slacks are the flow's own figures after the routed repair, in ps.
 

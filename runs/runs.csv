@@ -64,3 +64,11 @@ ir-grid-mesh,emlu_top,flow from the floorplan + sign-off (--only ir) at 1 uW per
 ir-budget-closure3,emlu_top,make check-ir-budget on the closure-3 layout,,,,,,,,FAIL 1.61% VDD 1.86% VSS (top's own cells 0.95/1.20 + estimate 0.66)
 ir-budget-mesh,emlu_top,make check-ir-budget on the mesh layout (commit 3ac7978),,,,,,,,PASS 1.09% VDD 1.12% VSS (top's own cells 0.43/0.46 + estimate 0.66)
 eco-mesh,emlu_top_eco,make eco-revision and its checks on the mesh base (commit 3ac7978),+49.0,,+14.0,,0,,,cells 8.52% (no flop clock or partition change); clock +0.2/+0.1 ps; budgets 470/500; EQUIVALENT
+sdc-retest-3,emlu_top_eco,sign-off (--only sdc) at commit 11efcf2,,,,,,,,base SDCs in place of the revision's on the mesh layout with version 1.6d: sdc PASS 21 of 21 (2213 s); tool row stays
+release-1.1-stage,emlu_stage,sign-off (whole with deck) in make signoff from a clean checkout of 11efcf2,+83.6,0,+13.6,,0,21746,24570,SIGNOFF PASS 28 passed; 56.9 mW; IR 0.53%
+release-1.1-top,emlu_top,sign-off (whole with deck) in make signoff from a clean checkout of 11efcf2,+115.6,0,+13.8,,0,250178,40673,SIGNOFF OPEN: ir alone on its tool rows (3.36% VDD 3.41% VSS at the terminals; worst other node 0.70% VDD 1.01% VSS); 28 passed; 474.1 mW
+release-1.1-eco,emlu_top_eco,sign-off (whole with deck) in make signoff from a clean checkout of 11efcf2,+60.1,0,+13.8,,0,250178,41004,SIGNOFF OPEN: ir alone on its tool rows (same grid and figures as the base); 29 passed incl. frozen equiv rtl levels; 474.0 mW
+release-1.1-top-cells,emlu_top,sign-off (--only ir) at 1 uW per partition in make signoff from a clean checkout of 11efcf2,,,,,,,,ir PASS 0.43% VDD 0.46% VSS (the same as ir-grid-mesh)
+release-1.1-checks,emlu_top,project checks in make signoff from a clean checkout of 11efcf2,+74.7,0,+13.6,,,,,all PASS: reset latency scan targets; flat timing skew 86.0 ps spread 82.6 ps; IR budget 1.09/1.12%; hold buffers 2769 and 10778; ECO cells 8.52% clock 0.5 ps budgets 470/500 EQUIVALENT; partition bench on netlists 6 of 6
+drc-seeds-stage,emlu_stage,sign-off (--only drc) seeds 1 to 16 on the release partition layout,,,,,0,,,with the whole run 174 of 234 windows checked; no marker beyond the stock classes; the rest over the SRAMs (tool row)
+drc-seed-top-1,emlu_top,sign-off (--only drc --seed 1) on the mesh layout (same DEF as release-1.1),,,,,0,,,512 windows in 5882 s on 4 cores; with the release whole run 775 of 2556 checked; no marker beyond the stock classes (tool row)

@@ -17,34 +17,34 @@ emlu_stage,wire_length_um,301484
 emlu_top,bench_passes_per_cycle,1
 emlu_top,bench_workload_end_ns,11128.8
 emlu_top,bench_workload_start_ns,9205.09
-emlu_top,cell_area_um2,5178.66
+emlu_top,cell_area_um2,5279.77
 emlu_top,core_area_um2,249986
 emlu_top,die_area_um2,250178
 emlu_top,die_aspect,1.97436
 emlu_top,excepted_endpoints,8
 emlu_top,exceptions,8
-emlu_top,hold_slack_ns,0.013311
+emlu_top,hold_slack_ns,0.013778
 emlu_top,max_delays_ns,0.943
 emlu_top,period_ns,0.943
-emlu_top,power_mw,473.744
-emlu_top,setup_slack_ns,0.13719
+emlu_top,power_mw,474.067
+emlu_top,setup_slack_ns,0.11564
 emlu_top,synth_cells,15476
 emlu_top,timed_endpoints,48974
-emlu_top,wire_length_um,1.00637e+06
+emlu_top,wire_length_um,1.0286e+06
 emlu_top_eco,bench_passes_per_cycle,1
 emlu_top_eco,bench_workload_end_ns,11128.8
 emlu_top_eco,bench_workload_start_ns,9205.09
-emlu_top_eco,cell_area_um2,5191.98
+emlu_top_eco,cell_area_um2,5331.86
 emlu_top_eco,core_area_um2,249986
 emlu_top_eco,die_area_um2,250178
 emlu_top_eco,die_aspect,1.97436
 emlu_top_eco,excepted_endpoints,8
 emlu_top_eco,exceptions,8
-emlu_top_eco,hold_slack_ns,0.013312
+emlu_top_eco,hold_slack_ns,0.013778
 emlu_top_eco,max_delays_ns,0.943
 emlu_top_eco,period_ns,0.943
-emlu_top_eco,power_mw,473.661
-emlu_top_eco,setup_slack_ns,0.082105
+emlu_top_eco,power_mw,473.999
+emlu_top_eco,setup_slack_ns,0.060101
 emlu_top_eco,synth_cells,15476
 emlu_top_eco,timed_endpoints,48974
-emlu_top_eco,wire_length_um,958516
+emlu_top_eco,wire_length_um,979895
