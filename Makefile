@@ -7,7 +7,22 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
 BUILD := build
-STAMPS := $(BUILD)/stamps
+
+# Speed grade
+# The same RTL is closed at two grades of the core clock: 1060 (1.06 GHz, 0.943
+# ns; released as 1.0 and 1.1) and 1150 (1.15 GHz, 0.869 ns). GRADE picks one
+# for a make call. The constraints take the period from constraints/grades.tcl
+# by EMLU_GRADE, and each grade has its own configurations, build folders and
+# stamps; the 1.06 GHz grade keeps its released names, the other's end in _1150.
+GRADES := 1060 1150
+GRADE ?= 1060
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE=$(GRADE) is none of the grades $(GRADES))
+endif
+G := $(if $(filter 1060,$(GRADE)),,_$(GRADE))
+export EMLU_GRADE := $(GRADE)
+GRADE_CONSTRAINTS := constraints/grades.tcl
+STAMPS := $(BUILD)/stamps$(G)
 
 # Threads
 # The partition's layout steps repeat exactly only at a fixed thread count, and
@@ -46,11 +61,12 @@ STAGE_RTL := $(sort $(wildcard rtl/emlu_stage*.v)) rtl/emlu_sram_256x128.v rtl/e
 # A step depends on a stamp of its inputs' checksums and settings, not on the
 # inputs themselves. The stamp is rewritten only when that text changes, so a
 # touched but unchanged file reruns nothing.
+# Every stamp holds the grade and its constraints' common file too.
 # $(call content_stamp,NAME,FILES,SETTINGS)
 define content_stamp
-$(STAMPS)/$(1).md5: $(2) FORCE
+$(STAMPS)/$(1).md5: $(2) $(GRADE_CONSTRAINTS) FORCE
 	@mkdir -p $$(@D)
-	@{ md5sum $(2); echo '$(3)'; } > $$@.new
+	@{ md5sum $(2) $(GRADE_CONSTRAINTS); echo '$(3) grade $(GRADE)'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
@@ -65,7 +81,9 @@ all: place-stage views-stage
 include tools/tools.mk
 
 # Stage partition
-STAGE_DIR := $(BUILD)/emlu_stage
+STAGE_DIR := $(BUILD)/emlu_stage$(G)
+STAGE_CONFIG := signoff/emlu_stage$(G).toml
+STAGE_SIGNOFF_DIR := $(BUILD)/signoff_stage$(G)
 STAGE_FLOW := flow/lib.tcl flow/emlu_stage/setup.tcl
 STAGE_SDC := constraints/emlu_stage_func.sdc
 PLACE_DENSITY ?= 0.6
@@ -197,14 +215,14 @@ check-floorplan-stage: $(STAGE_DIR)/3_place.def
 # limits. The bench group runs the testbench, which tests the partition where
 # it stands in the top.
 early-stage: $(STAGE_DIR)/3_place.def
-	signoff run signoff/emlu_stage.toml --early $(STAGE_DIR)/3_place.def --out $(BUILD)/signoff_early_stage
+	signoff run $(STAGE_CONFIG) --early $(STAGE_DIR)/3_place.def --out $(BUILD)/signoff_early_stage$(G)
 
 bench-stage:
-	signoff run signoff/emlu_stage.toml --only lock,design,bench --out $(BUILD)/signoff_bench_stage
+	signoff run $(STAGE_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_bench_stage$(G)
 
 # The whole run takes over 20 minutes and up to 36 GB.
 signoff-stage: $(STAGE_GDS) $(STAGE_DIR)/5_route.def
-	signoff run signoff/emlu_stage.toml -j 8 $(SIGNOFF_RECORD) --out $(BUILD)/signoff_stage
+	signoff run $(STAGE_CONFIG) -j 8 $(SIGNOFF_RECORD) --out $(STAGE_SIGNOFF_DIR)
 
 # CI
 # The partition through placement with its layout checks, the proof of the

@@ -1,9 +1,11 @@
-# emlu_top_eco, functional mode (ps, fF)
+# emlu_top_eco, functional mode (ps, fF), at the grade that EMLU_GRADE names
 
 # Core clock
-create_clock -name clk -period 943 [get_ports clk]
-set_clock_uncertainty -setup 30 [get_clocks clk]
-set_clock_uncertainty -hold 8 [get_clocks clk]
+# The period is the grade's (constraints/grades.tcl); the port budgets below are not.
+source constraints/grades.tcl
+create_clock -name clk -period $emlu_period [get_ports clk]
+set_clock_uncertainty -setup $emlu_setup_uncertainty [get_clocks clk]
+set_clock_uncertainty -hold $emlu_hold_uncertainty [get_clocks clk]
 
 # Test controls
 # The clock mux passes clk and every scan flop takes its functional input in this mode.
@@ -54,5 +56,5 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 # rst_n is asynchronous and reaches only the reset synchronizer, which releases it on clk.
 # Bound the wire to one period so that assertion reaches both stages together, and skip removal,
 # because release is retimed by the synchronizer.
-set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $emlu_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

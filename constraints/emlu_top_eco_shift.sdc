@@ -1,6 +1,8 @@
-# emlu_top_eco, scan shift mode (ps, fF)
+# emlu_top_eco, scan shift mode (ps, fF), at the grade that EMLU_GRADE names
 
 # Shift clock
+# The core clock's period, which bounds the reset wire below, is the grade's (constraints/grades.tcl).
+source constraints/grades.tcl
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 30 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
@@ -50,5 +52,5 @@ set_output_delay {*}$outside -min 0 $link_outputs
 # Reset
 # rst_n is asynchronous and reaches only the reset synchronizer, which releases it on the shift clock.
 # Bound the wire to one functional period, as in functional mode, and skip removal for the same reason.
-set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $emlu_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

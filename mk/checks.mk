@@ -4,7 +4,7 @@
     check-ir-estimate ir-profile ir-top-cells check-ir-budget \
     targets-top flat-timing-func flat-timing-shift
 
-CHECK_DIR := $(BUILD)/checks
+CHECK_DIR := $(BUILD)/checks$(G)
 UNIT_RTL := $(sort $(wildcard rtl/*.v))
 TOP_OWN_RTL := $(filter-out rtl/emlu_stage% rtl/emlu_sram_%,$(UNIT_RTL))
 MEMORY_MODELS := $(sort $(wildcard tb/models/*.v))
@@ -53,7 +53,7 @@ check-reset-x: $(KIT_MODELS)
 
 # Reset assertion
 # What the reset synchronizers' outputs reach in the top's synthesized netlist
-RESET_NETLIST ?= $(BUILD)/emlu_top/1_synth.v
+RESET_NETLIST ?= $(TOP_DIR)/1_synth.v
 
 check-reset-assertion: $(RESET_NETLIST) $(STAGE_DIR)/emlu_stage.lef
 	$(call run_pnr,scripts/reset_assertion,$(CHECK_DIR)/reset_assertion.log,\
@@ -113,10 +113,10 @@ targets-top:
 # The final netlists of both levels and the parasitics that each level's
 # sign-off run extracted, the partition's read into each of its eight
 # places. One session for each mode.
-FLAT_TOP_NETLIST ?= $(BUILD)/emlu_top/6_repair.v
+FLAT_TOP_NETLIST ?= $(TOP_DIR)/6_repair.v
 FLAT_STAGE_NETLIST ?= $(STAGE_DIR)/5_route.v
-FLAT_TOP_SPEF ?= $(BUILD)/signoff_top/parasitics/SS.spef
-FLAT_STAGE_SPEF ?= $(BUILD)/signoff_stage/parasitics/SS.spef
+FLAT_TOP_SPEF ?= $(TOP_SIGNOFF_DIR)/parasitics/SS.spef
+FLAT_STAGE_SPEF ?= $(STAGE_SIGNOFF_DIR)/parasitics/SS.spef
 FLAT_DIR := $(CHECK_DIR)/flat
 FLAT_RUNS := flat-timing-func flat-timing-shift
 
@@ -131,28 +131,28 @@ $(FLAT_RUNS): flat-timing-%:
 	@grep -E '^(flat|CHECK)' $(FLAT_DIR)/$*.log
 
 # Static drop of the top's grid, each partition's current spread over its area
-IR_TOP_DEF ?= $(BUILD)/emlu_top/6_repair.def
-IR_STAGE_REPORT ?= $(BUILD)/signoff_stage/report.json
+IR_TOP_DEF ?= $(TOP_DIR)/6_repair.def
+IR_STAGE_REPORT ?= $(STAGE_SIGNOFF_DIR)/report.json
 
 check-ir-estimate:
 	@mkdir -p $(CHECK_DIR)
-	@scripts/ir_estimate --def $(IR_TOP_DEF) --lef $(STAGE_DIR)/emlu_stage.lef --config signoff/emlu_top.toml \
+	@scripts/ir_estimate --def $(IR_TOP_DEF) --lef $(STAGE_DIR)/emlu_stage.lef --config $(TOP_CONFIG) \
 	    --stage-report $(IR_STAGE_REPORT) --setrc $(PLATFORM_DIR)/setRC.tcl \
 	    --tech-lef $(KIT_LEF)/asap7_tech_1x_201209.lef | tee $(CHECK_DIR)/ir_estimate.log
 
 # The sign-off ir check of the routed top with every partition at 1 uW: the drop of the top's
 # own cells alone (signoff/emlu_top_cells.toml)
-IR_TOP_CELLS_DIR ?= $(BUILD)/signoff_top_cells
+IR_TOP_CELLS_DIR ?= $(BUILD)/signoff_top_cells$(G)
 
 ir-top-cells: $(TOP_GDS) $(TOP_DIR)/6_repair.def
-	signoff run signoff/emlu_top_cells.toml --only ir -j 2 --out $(IR_TOP_CELLS_DIR)
+	signoff run signoff/emlu_top_cells$(G).toml --only ir -j 2 --out $(IR_TOP_CELLS_DIR)
 
 # Both loads on the top's grid: the top's own cells' drop from that run plus the estimate of
 # the partitions' spread current, against the per-rail share on each net. It reads the estimate
 # only once the estimate has finished, whatever its own verdict.
 check-ir-budget:
 	@mkdir -p $(CHECK_DIR)
-	@status=0; scripts/ir_estimate --def $(IR_TOP_DEF) --lef $(STAGE_DIR)/emlu_stage.lef --config signoff/emlu_top.toml \
+	@status=0; scripts/ir_estimate --def $(IR_TOP_DEF) --lef $(STAGE_DIR)/emlu_stage.lef --config $(TOP_CONFIG) \
 	    --stage-report $(IR_STAGE_REPORT) --setrc $(PLATFORM_DIR)/setRC.tcl \
 	    --tech-lef $(KIT_LEF)/asap7_tech_1x_201209.lef > $(CHECK_DIR)/ir_budget_estimate.log || status=$$?; \
 	    if [ $$status -gt 1 ]; then cat $(CHECK_DIR)/ir_budget_estimate.log; exit $$status; fi
@@ -162,7 +162,7 @@ check-ir-budget:
 # Where the sign-off ir check's drop lies: its terminals, the worst other node, the
 # drop along that node's row and the current on the M7 straps over the partition
 # nearest to it, for each net, read from the check's own voltage and current files
-IR_DIR ?= $(BUILD)/signoff_top/ir
+IR_DIR ?= $(TOP_SIGNOFF_DIR)/ir
 IR_SUPPLY ?= 0.7    # the typical corner's supply, from which the ir check counts its percentages
 
 ir-profile:
@@ -180,7 +180,7 @@ ir-profile:
 # database.
 .PHONY: check-hold-count hold-count-stage hold-count-top
 HOLD_STAGE_DB ?= $(STAGE_DIR)/5_route.odb
-HOLD_TOP_DB ?= $(BUILD)/emlu_top/6_repair.odb
+HOLD_TOP_DB ?= $(TOP_DIR)/6_repair.odb
 HOLD_STAGE_SDC ?= constraints/emlu_stage_func.sdc
 HOLD_TOP_SDC ?= constraints/emlu_top_func.sdc
 HOLD_STAGE_SPEF ?=
@@ -208,7 +208,7 @@ hold-count-top:
 GATESIM_STAGE_SYNTH ?= $(STAGE_DIR)/1_synth.v
 GATESIM_STAGE_ROUTE ?= $(STAGE_DIR)/5_route.v
 GATESIM_STAGE_DIR := $(CHECK_DIR)/gatesim_stage
-GATESIM_STAGE_PERIOD := 0.943
+GATESIM_STAGE_PERIOD := $(if $(G),0.869,0.943)
 GATESIM_STAGE_RUNS := $(foreach netlist,synth route,$(foreach test,traffic writes reset,gatesim-stage-$(netlist)-$(test)))
 gatesim_stage_traffic := +test=traffic +seed=1 +stage=0
 gatesim_stage_writes := +test=writes +seed=2 +stage=5
@@ -232,14 +232,14 @@ $(GATESIM_STAGE_RUNS): gatesim-stage-%: $(KIT_MODELS)
 # check-drc-windows lists the windows that those runs checked and fails while any is left.
 .PHONY: check-drc-windows check-drc-windows-stage check-drc-windows-top
 DRC_SEED_JOBS ?= 2
-DRC_STAGE_RUNS ?= $(wildcard $(BUILD)/signoff_stage) $(shell ls -d $(BUILD)/drc_stage_seed* 2>/dev/null | sort -V)
-DRC_TOP_RUNS ?= $(wildcard $(BUILD)/signoff_top) $(shell ls -d $(BUILD)/drc_top_seed* 2>/dev/null | sort -V)
+DRC_STAGE_RUNS ?= $(wildcard $(STAGE_SIGNOFF_DIR)) $(shell ls -d $(BUILD)/drc_stage$(G)_seed* 2>/dev/null | sort -V)
+DRC_TOP_RUNS ?= $(wildcard $(TOP_SIGNOFF_DIR)) $(shell ls -d $(BUILD)/drc_top$(G)_seed* 2>/dev/null | sort -V)
 
 drc-seed-stage-%:
-	signoff run signoff/emlu_stage.toml --only drc --seed $* -j $(DRC_SEED_JOBS) --out $(BUILD)/drc_stage_seed$*
+	signoff run $(STAGE_CONFIG) --only drc --seed $* -j $(DRC_SEED_JOBS) --out $(BUILD)/drc_stage$(G)_seed$*
 
 drc-seed-top-%:
-	signoff run signoff/emlu_top.toml --only drc --seed $* -j $(DRC_SEED_JOBS) --out $(BUILD)/drc_top_seed$*
+	signoff run $(TOP_CONFIG) --only drc --seed $* -j $(DRC_SEED_JOBS) --out $(BUILD)/drc_top$(G)_seed$*
 
 check-drc-windows: check-drc-windows-stage check-drc-windows-top
 

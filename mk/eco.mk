@@ -7,8 +7,10 @@
 # is developed against a base that was built apart.
 ECO_BASE_DIR ?= $(TOP_DIR)
 ECO_STAGE_DIR ?= $(STAGE_DIR)
-ECO_STAGE_REPORT ?= $(BUILD)/signoff_stage/report.json
-ECO_DIR := $(BUILD)/emlu_top_eco
+ECO_STAGE_REPORT ?= $(STAGE_SIGNOFF_DIR)/report.json
+ECO_DIR := $(BUILD)/emlu_top_eco$(G)
+ECO_CONFIG := signoff/emlu_top_eco$(G).toml
+ECO_SIGNOFF_DIR := $(BUILD)/signoff_eco$(G)
 ECO_THREADS ?= 4
 ECO_SDC := constraints/emlu_top_eco_func.sdc
 ECO_FLOW := flow/lib.tcl flow/emlu_top/setup.tcl flow/emlu_top_eco/result_north.tcl tools/hooks/routed_repair.tcl \
@@ -110,12 +112,31 @@ check-eco-clock: $(ECO_BASE) $(ECO_DIR)/7_result_north.odb
 check-eco-budgets:
 	@python3 scripts/eco_budgets $(ECO_SDC) constraints/emlu_top_eco_shift.sdc --input-ps 470 --output-ps 500
 
+# Flat timing of the revision: its routed netlist and the parasitics of its own whole run, with
+# the partition's netlist and parasitics in each of the eight places, in both modes at SS and FF
+# (scripts/flat_timing, as for the base)
+.PHONY: check-flat-timing-eco flat-timing-eco-func flat-timing-eco-shift
+FLAT_ECO_RUNS := flat-timing-eco-func flat-timing-eco-shift
+FLAT_ECO_NETLIST ?= $(ECO_DIR)/7_result_north.v
+FLAT_ECO_SPEF ?= $(ECO_SIGNOFF_DIR)/parasitics/SS.spef
+
+check-flat-timing-eco: $(FLAT_ECO_RUNS)
+
+$(FLAT_ECO_RUNS): export FLAT_TOP_NETLIST = $(FLAT_ECO_NETLIST)
+$(FLAT_ECO_RUNS): export FLAT_STAGE_NETLIST := $(FLAT_STAGE_NETLIST)
+$(FLAT_ECO_RUNS): export FLAT_TOP_SPEF = $(FLAT_ECO_SPEF)
+$(FLAT_ECO_RUNS): export FLAT_STAGE_SPEF := $(FLAT_STAGE_SPEF)
+$(FLAT_ECO_RUNS): flat-timing-eco-%:
+	$(call run_pnr,scripts/flat_timing,$(FLAT_DIR)/eco_$*.log,FLAT_MODE=$* FLAT_REVISION=eco \
+	    FLAT_SDC=constraints/emlu_top_eco_$*.sdc)
+	@grep -E '^(flat|CHECK)' $(FLAT_DIR)/eco_$*.log
+
 # Whole sign-off run of the revision. Its levels check reads the partition's own whole run.
 ECO_SIGNOFF_VARS = -D base=$(ECO_BASE_DIR) -D eco=$(ECO_DIR) -D stage=$(ECO_STAGE_DIR) \
     -D stage_report=$(ECO_STAGE_REPORT)
 
 signoff-eco: $(ECO_GDS) $(ECO_DIR)/7_result_north.def $(ECO_BASE_DIR)/6_repair.def $(ECO_BASE_DIR)/1_synth.v
-	signoff run signoff/emlu_top_eco.toml $(ECO_SIGNOFF_VARS) -j 4 $(SIGNOFF_RECORD) --out $(BUILD)/signoff_eco
+	signoff run $(ECO_CONFIG) $(ECO_SIGNOFF_VARS) -j 4 $(SIGNOFF_RECORD) --out $(ECO_SIGNOFF_DIR)
 
 clean-eco:
 	rm -rf $(ECO_DIR) $(STAMPS)/emlu_top_eco.*

@@ -2,7 +2,7 @@
 
 .PHONY: handoff views-top views-top-eco
 
-HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_DIR := $(BUILD)/handoff$(G)
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_THREADS ?= 4
@@ -40,7 +40,7 @@ HANDOFF_SOURCES_emlu_stage := $(STAGE_GDS) $(STAGE_DIR)/emlu_stage.lef \
 
 # Top revisions
 # $(call top_revision_views,REVISION,FINAL,GDS,TARGET,PARTITION) adds the
-# views of REVISION, whose final database is $(BUILD)/REVISION/FINAL.odb with
+# views of REVISION, whose final database is $(BUILD)/REVISION$(G)/FINAL.odb with
 # its DEF beside it and whose constraints are constraints/REVISION_MODE.sdc,
 # and the phony TARGET that makes them. The partition's views come from the
 # folder PARTITION, and each corner's session reads the partition's model of
@@ -52,35 +52,35 @@ top_views_env = LEF_FILES='$(call top_views_lef,$(1))' MACRO_LIBERTY=$(1)/emlu_s
 TOP_VIEWS_FLOW := $(TOP_FLOW) flow/emlu_top/views.tcl
 TOP_VIEWS_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(LIBERTY_$(corner)))
 OPENROAD_VERSION := $(shell $(OPENROAD) -version)
-top_spef_inputs = $(BUILD)/$(1)/$(2).def $(3)/emlu_stage.lef $(TOP_VIEWS_FLOW)
-top_views_inputs = $(BUILD)/$(1)/$(2).odb $(HANDOFF_CORNERS:%=$(BUILD)/$(1)/$(1)_%.spef) \
+top_spef_inputs = $(BUILD)/$(1)$(G)/$(2).def $(3)/emlu_stage.lef $(TOP_VIEWS_FLOW)
+top_views_inputs = $(BUILD)/$(1)$(G)/$(2).odb $(HANDOFF_CORNERS:%=$(BUILD)/$(1)$(G)/$(1)_%.spef) \
     $(HANDOFF_MODES:%=constraints/$(1)_%.sdc) $(TOP_VIEWS_FLOW) $(3)/emlu_stage.lef $(HANDOFF_CORNERS:%=$(3)/emlu_stage_%.lib)
 
 define top_revision_views
-HANDOFF_SOURCES_$(1) := $(3) $(addprefix $(BUILD)/$(1)/,$(filter-out %.gds,$(call handoff_names,$(1))))
+HANDOFF_SOURCES_$(1) := $(3) $(addprefix $(BUILD)/$(1)$(G)/,$(filter-out %.gds,$(call handoff_names,$(1))))
 
 $(call content_stamp,$(1).spef,$(call top_spef_inputs,$(1),$(2),$(5)),$(OPENROAD_VERSION) $(call top_views_lef,$(5)))
 $(call content_stamp,$(1).views,$(call top_views_inputs,$(1),$(2),$(5)),$(PNR_VERSION) $(TOP_VIEWS_LIBERTY))
 
-$(HANDOFF_CORNERS:%=$(BUILD)/$(1)/$(1)_%.spef) &: $(STAMPS)/$(1).spef.md5
-	@mkdir -p $(BUILD)/$(1)/logs
-	@echo "extraction: $(BUILD)/$(1)/$(2).def -> $(BUILD)/$(1)/$(1)_*.spef"
-	@$(call top_views_env,$(5)) FLOW_BUILD_DIR=$(BUILD)/$(1) VIEWS_REVISION=$(1) VIEWS_FINAL=$(2) \
+$(HANDOFF_CORNERS:%=$(BUILD)/$(1)$(G)/$(1)_%.spef) &: $(STAMPS)/$(1).spef.md5
+	@mkdir -p $(BUILD)/$(1)$(G)/logs
+	@echo "extraction: $(BUILD)/$(1)$(G)/$(2).def -> $(BUILD)/$(1)$(G)/$(1)_*.spef"
+	@$(call top_views_env,$(5)) FLOW_BUILD_DIR=$(BUILD)/$(1)$(G) VIEWS_REVISION=$(1) VIEWS_FINAL=$(2) \
 	    FLOW_CORNERS='$(HANDOFF_CORNERS)' FLOW_VIEWS=spef $(OPENROAD) -exit flow/emlu_top/views.tcl \
-	    > $(BUILD)/$(1)/logs/views_spef.log 2>&1 || { tail -30 $(BUILD)/$(1)/logs/views_spef.log; exit 1; }
+	    > $(BUILD)/$(1)$(G)/logs/views_spef.log 2>&1 || { tail -30 $(BUILD)/$(1)$(G)/logs/views_spef.log; exit 1; }
 
-$(addprefix $(BUILD)/$(1)/$(1),.lef .v $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_MODES:%=_%.sdc)) &: $(STAMPS)/$(1).views.md5
-	$$(call run_pnr,flow/emlu_top/views.tcl,$(BUILD)/$(1)/logs/views_SS.log,$(call top_views_env,$(5)) \
-	    FLOW_BUILD_DIR=$(BUILD)/$(1) VIEWS_REVISION=$(1) VIEWS_FINAL=$(2) FLOW_CORNERS=SS FLOW_MODE=func \
+$(addprefix $(BUILD)/$(1)$(G)/$(1),.lef .v $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_MODES:%=_%.sdc)) &: $(STAMPS)/$(1).views.md5
+	$$(call run_pnr,flow/emlu_top/views.tcl,$(BUILD)/$(1)$(G)/logs/views_SS.log,$(call top_views_env,$(5)) \
+	    FLOW_BUILD_DIR=$(BUILD)/$(1)$(G) VIEWS_REVISION=$(1) VIEWS_FINAL=$(2) FLOW_CORNERS=SS FLOW_MODE=func \
 	    FLOW_SDC=constraints/$(1)_func.sdc FLOW_VIEWS='lib lef netlist sdc')
-	$$(call run_pnr,flow/emlu_top/views.tcl,$(BUILD)/$(1)/logs/views_TT.log,$(call top_views_env,$(5)) \
-	    FLOW_BUILD_DIR=$(BUILD)/$(1) VIEWS_REVISION=$(1) VIEWS_FINAL=$(2) FLOW_CORNERS=TT FLOW_MODE=func \
+	$$(call run_pnr,flow/emlu_top/views.tcl,$(BUILD)/$(1)$(G)/logs/views_TT.log,$(call top_views_env,$(5)) \
+	    FLOW_BUILD_DIR=$(BUILD)/$(1)$(G) VIEWS_REVISION=$(1) VIEWS_FINAL=$(2) FLOW_CORNERS=TT FLOW_MODE=func \
 	    FLOW_SDC=constraints/$(1)_func.sdc FLOW_VIEWS=lib)
-	$$(call run_pnr,flow/emlu_top/views.tcl,$(BUILD)/$(1)/logs/views_FF.log,$(call top_views_env,$(5)) \
-	    FLOW_BUILD_DIR=$(BUILD)/$(1) VIEWS_REVISION=$(1) VIEWS_FINAL=$(2) FLOW_CORNERS=FF FLOW_MODE=func \
+	$$(call run_pnr,flow/emlu_top/views.tcl,$(BUILD)/$(1)$(G)/logs/views_FF.log,$(call top_views_env,$(5)) \
+	    FLOW_BUILD_DIR=$(BUILD)/$(1)$(G) VIEWS_REVISION=$(1) VIEWS_FINAL=$(2) FLOW_CORNERS=FF FLOW_MODE=func \
 	    FLOW_SDC=constraints/$(1)_func.sdc FLOW_VIEWS=lib)
-	$$(call run_pnr,flow/emlu_top/views.tcl,$(BUILD)/$(1)/logs/views_shift.log,$(call top_views_env,$(5)) \
-	    FLOW_BUILD_DIR=$(BUILD)/$(1) VIEWS_REVISION=$(1) VIEWS_FINAL=$(2) FLOW_CORNERS=SS FLOW_MODE=shift \
+	$$(call run_pnr,flow/emlu_top/views.tcl,$(BUILD)/$(1)$(G)/logs/views_shift.log,$(call top_views_env,$(5)) \
+	    FLOW_BUILD_DIR=$(BUILD)/$(1)$(G) VIEWS_REVISION=$(1) VIEWS_FINAL=$(2) FLOW_CORNERS=SS FLOW_MODE=shift \
 	    FLOW_SDC=constraints/$(1)_shift.sdc FLOW_VIEWS=sdc)
 
 $(4): $$(HANDOFF_SOURCES_$(1))

@@ -16,13 +16,16 @@ inc = ["rtl"]
 timescale = "1ns/1ps"
 plusargs = ["+test=traffic +seed=1 +stage=0", "+test=writes +seed=2 +stage=5", "+test=reset +seed=3 +stage=7"]
 
+# The SDCs take the period of the grade that EMLU_GRADE names (constraints/grades.tcl).
 [[mode]]
 name = "func"
 sdc = ["constraints/emlu_stage_func.sdc"]
+vars = { EMLU_GRADE = "1060" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/emlu_stage_shift.sdc"]
+vars = { EMLU_GRADE = "1060" }
 
 # Port budgets of the partition's own constraints, derived there. The
 # named ports come first, since the first entry that matches binds.

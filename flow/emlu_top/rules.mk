@@ -4,7 +4,9 @@
 .PHONY: synth-top floorplan-top place-top cts-top route-top repair-top gds-top picture-top early-top signoff-top \
     clean-top
 
-TOP_DIR := $(BUILD)/emlu_top
+TOP_DIR := $(BUILD)/emlu_top$(G)
+TOP_CONFIG := signoff/emlu_top$(G).toml
+TOP_SIGNOFF_DIR := $(BUILD)/signoff_top$(G)
 TOP_THREADS ?= 4
 TOP_PLACE_DENSITY ?= 0.55
 TOP_SDC := constraints/emlu_top_func.sdc
@@ -126,12 +128,12 @@ picture-top: $(TOP_DIR)/final.png $(TOP_DIR)/place.png $(TOP_DIR)/final_north.pn
 
 # The sign-off command's early run: constraints and taps on the placed DEF
 early-top: $(TOP_DIR)/3_place.def
-	signoff run signoff/emlu_top.toml --early $(TOP_DIR)/3_place.def --out $(BUILD)/signoff_early_top
+	signoff run $(TOP_CONFIG) --early $(TOP_DIR)/3_place.def --out $(BUILD)/signoff_early_top$(G)
 
 # The whole run, which may go beside one other whole run of about its size (make signoff runs
 # it beside the revision's). Its deck and routing checks take most of the time.
 signoff-top: $(TOP_GDS) $(TOP_DIR)/6_repair.def
-	signoff run signoff/emlu_top.toml -j 8 $(SIGNOFF_RECORD) --out $(BUILD)/signoff_top
+	signoff run $(TOP_CONFIG) -j 8 $(SIGNOFF_RECORD) --out $(TOP_SIGNOFF_DIR)
 
 clean-top:
 	rm -rf $(TOP_DIR) $(STAMPS)/emlu_top.*
