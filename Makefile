@@ -22,6 +22,15 @@ endif
 G := $(if $(filter 1060,$(GRADE)),,_$(GRADE))
 export EMLU_GRADE := $(GRADE)
 GRADE_CONSTRAINTS := constraints/grades.tcl
+
+# Layout settings that differ by grade, each explained where its flow script reads it; the 1.06
+# GHz grade keeps the settings of its release.
+#   TOP_TREE_ORIGIN  where the top's register tree is grown (flow/emlu_top/clock.tcl)
+ifeq ($(GRADE),1150)
+TOP_TREE_ORIGIN := tap
+else
+TOP_TREE_ORIGIN := centre
+endif
 STAMPS := $(BUILD)/stamps$(G)
 
 # Threads

@@ -261,6 +261,22 @@ the trunk, so the balance aims that much later. The insertion at the
 registers is about 520 ps at SS, against 920 ps when the top's registers
 branched at the mux.
 
+At 1.15 GHz the tree builder, grown from the registers' centre, put the root
+of the registers' tree there, at (81.6, 575.6) um, and its first branches
+back beside the trunk column, about 200 um of wire after the register tap.
+The registers then came 137 ps after the partitions' registers before any
+delay step, the balance put five delay buffers ahead of every partition tap
+(three at 1.06 GHz), and the insertion at the registers rose to about 620 ps
+at the tree step. Routed, the top's registers came 21 ps after the
+partitions' at FF while level at SS, since the detour's wire scales less
+between the corners than the cells. So at that grade the builder grows the
+tree while the mux stands at the register tap's place, 2 um east of the
+trunk column in the middle row of ``u_stage0``, where the trunk feeds the
+tree: its root and first branches then sit by the tap, two delay steps
+balance it, and the registers' insertion is about 550 ps at the tree step.
+The 1.06 GHz grade keeps its release's tree (the setting
+``TOP_TREE_ORIGIN`` in the Makefile).
+
 Hold between partitions is budgeted once. Each output keeps 36 ps after the
 mean arrival at FF, and each partition's constraints give ``in_*`` a minimum
 input delay of 21 ps, that 36 ps less 15 ps of skew between neighbouring

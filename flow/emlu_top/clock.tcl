@@ -33,23 +33,44 @@ foreach name $stages {
 set_dont_touch [get_cells u_clock_mux.u_select]
 
 # The builder grows the tree from the mux, at the west edge by the clock pin, and strung over
-# 500 ps of buffers towards the north strip. The mux therefore stands at the registers' centre
-# while the tree is built, and goes back once the trunk feeds the tree's root.
+# 500 ps of buffers towards the north strip. The mux therefore stands elsewhere while the tree
+# is built, and goes back once the trunk feeds the tree's root. FLOW_TREE_ORIGIN says where:
+# 'centre', the registers' centre (the 1.06 GHz grade's layout), or 'tap', the register tap's
+# place beside the trunk's row 0 node, where the trunk will feed the tree. From the centre the
+# builder of the 1.15 GHz grade's tree put its root there and its first branches back beside the
+# trunk, about 200 um of wire and 50 ps after the tap (runs/grade_1150.rst).
 set mux_home [$mux getLocation]
-set sink_x 0.0
-set sink_y 0.0
-set sinks 0
-foreach iterm [[[lindex [flow_signal_pins $mux OUTPUT] 0] getNet] getITerms] {
-    if {[$iterm getInst] eq $mux} continue
-    lassign [$iterm getAvgXY] found x y
-    set sink_x [expr {$sink_x + $x}]
-    set sink_y [expr {$sink_y + $y}]
-    incr sinks
+set tree_origin [flow_env FLOW_TREE_ORIGIN centre]
+if {$tree_origin eq "centre"} {
+    set sink_x 0.0
+    set sink_y 0.0
+    set sinks 0
+    foreach iterm [[[lindex [flow_signal_pins $mux OUTPUT] 0] getNet] getITerms] {
+        if {[$iterm getInst] eq $mux} continue
+        lassign [$iterm getAvgXY] found x y
+        set sink_x [expr {$sink_x + $x}]
+        set sink_y [expr {$sink_y + $y}]
+        incr sinks
+    }
+    if {!$sinks} { error "the clock mux drives no register" }
+    set origin_x [expr {round($sink_x / $sinks)}]
+    set origin_y [expr {round($sink_y / $sinks)}]
+    set origin_name "the registers' centre"
+} elseif {$tree_origin eq "tap"} {
+    # The register tap's place, as the trunk below sets it: 2 um east of the trunk column, in
+    # the middle row of u_stage0
+    set west_box [[[$block findInst [lindex $stages 0]] findITerm clk] getBBox]
+    set east_box [[[$block findInst [lindex $stages end]] findITerm clk] getBBox]
+    set origin_x [expr {([$west_box xCenter] + [$east_box xCenter]) / 2 + round(2.0 * $dbu)}]
+    set stage_box [[$block findInst [lindex $stages 0]] getBBox]
+    set origin_y [expr {([$stage_box yMin] + [$stage_box yMax]) / 2}]
+    set origin_name "the register tap's place"
+} else {
+    error "FLOW_TREE_ORIGIN is '$tree_origin', not centre or tap"
 }
-if {!$sinks} { error "the clock mux drives no register" }
-$mux setLocation [expr {round($sink_x / $sinks)}] [expr {round($sink_y / $sinks)}]
-puts [format "Clock: mux at the registers' centre (%.1f, %.1f) um while the tree is built" \
-    [microns [expr {$sink_x / $sinks}]] [microns [expr {$sink_y / $sinks}]]]
+$mux setLocation $origin_x $origin_y
+puts [format "Clock: mux at %s (%.1f, %.1f) um while the tree is built" $origin_name \
+    [microns $origin_x] [microns $origin_y]]
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
     -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \

@@ -27,6 +27,7 @@ $(TOP_DIR)/%: export FLOW_SDC := $(TOP_SDC)
 $(TOP_DIR)/%: export PLACE_DENSITY := $(TOP_PLACE_DENSITY)
 $(TOP_DIR)/%: export LEF_FILES := $(TOP_LEF_FILES)
 $(TOP_DIR)/%: export MACRO_LIBERTY := $(TOP_MACRO_LIBERTY)
+$(TOP_DIR)/%: export FLOW_TREE_ORIGIN := $(TOP_TREE_ORIGIN)
 $(TOP_DIR)/%: SYNTH_THREADS := $(TOP_THREADS)
 
 $(eval $(call content_stamp,emlu_top.synth,$(TOP_RTL) $(RTL_INC)/emlu_defs.vh $(TOP_SDC) $(SYNTH_SCRIPT) \
@@ -58,7 +59,7 @@ $(TOP_DIR)/%: export STAGE_CLOCK_SS := $(STAGE_DIR)/emlu_stage_clock_SS.txt
 $(TOP_DIR)/%: export STAGE_CLOCK_FF := $(STAGE_DIR)/emlu_stage_clock_FF.txt
 
 $(eval $(call content_stamp,emlu_top.cts,$(TOP_DIR)/3_place.odb $(TOP_SDC) $(TOP_FLOW) $(TOP_CORNER_VIEWS) \
-    flow/emlu_top/clock.tcl,$(PNR_VERSION) $(TOP_REPAIR_CORNERS) $(LIBERTY_FF)))
+    flow/emlu_top/clock.tcl,$(PNR_VERSION) $(TOP_REPAIR_CORNERS) $(LIBERTY_FF) $(TOP_TREE_ORIGIN)))
 $(eval $(call content_stamp,emlu_top.route,$(TOP_DIR)/4_cts.odb $(TOP_SDC) $(TOP_FLOW) $(TOP_CORNER_VIEWS) \
     flow/emlu_top/route.tcl,$(PNR_VERSION) $(TOP_REPAIR_CORNERS) $(LIBERTY_FF)))
 
