@@ -16,6 +16,13 @@ ECO_SDC := constraints/emlu_top_eco_func.sdc
 ECO_FLOW := flow/lib.tcl flow/emlu_top/setup.tcl flow/emlu_top_eco/result_north.tcl tools/hooks/routed_repair.tcl \
     tools/hooks/eco_repair.tcl
 ECO_CORNERS := SS FF
+# How the result ports' repeaters spread towards the new pins (flow/emlu_top_eco/result_north.tcl);
+# the 1.06 GHz grade keeps its release's plan
+ECO_REPEATER_PLAN := $(if $(G),driver,spread)
+# Setup margin of the revision's repair over the layout tool's own timing of the port paths. At
+# 1.15 GHz flat timing counts the port budgets from the partitions' registers and read the result
+# ports about 50 ps below this tool, so the grade's repair aims that much higher.
+ECO_SETUP_MARGIN := $(if $(G),90,40)
 ECO_LEF_FILES := $(KIT_LEF)/asap7_tech_1x_201209.lef \
     $(foreach vt,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(ECO_STAGE_DIR)/emlu_stage.lef
@@ -26,6 +33,8 @@ ECO_BASE := $(ECO_BASE_DIR)/6_repair.odb
 $(ECO_DIR)/%: export FLOW_BUILD_DIR := $(ECO_DIR)
 $(ECO_DIR)/%: export FLOW_THREADS := $(ECO_THREADS)
 $(ECO_DIR)/%: export FLOW_SDC := $(ECO_SDC)
+$(ECO_DIR)/%: export ECO_REPEATER_PLAN := $(ECO_REPEATER_PLAN)
+$(ECO_DIR)/%: export ECO_SETUP_MARGIN := $(ECO_SETUP_MARGIN)
 $(ECO_DIR)/%: export LEF_FILES := $(ECO_LEF_FILES)
 $(ECO_DIR)/%: export MACRO_LIBERTY := $(ECO_STAGE_DIR)/emlu_stage_SS.lib
 $(ECO_DIR)/%: export MACRO_LIBERTY_SS := $(ECO_STAGE_DIR)/emlu_stage_SS.lib
@@ -33,7 +42,7 @@ $(ECO_DIR)/%: export MACRO_LIBERTY_FF := $(ECO_STAGE_DIR)/emlu_stage_FF.lib
 
 # Stage 7: result pins to the north edge
 $(eval $(call content_stamp,emlu_top_eco.result_north,$(ECO_BASE) $(ECO_SDC) $(ECO_FLOW) $(ECO_STAGE_VIEWS),\
-    $(PNR_VERSION) $(ECO_CORNERS) $(ECO_THREADS) $(LIBERTY_FF)))
+    $(PNR_VERSION) $(ECO_CORNERS) $(ECO_THREADS) $(LIBERTY_FF) $(ECO_REPEATER_PLAN) $(ECO_SETUP_MARGIN)))
 
 $(ECO_DIR)/7_result_north.odb $(ECO_DIR)/7_result_north.def $(ECO_DIR)/7_result_north.v &: \
     $(STAMPS)/emlu_top_eco.result_north.md5

@@ -137,9 +137,16 @@ if {[llength $slots] < [llength $names]} { error "the east half of the north edg
 # Result pins and their repeaters
 # Each result port is driven from its output register through a chain of repeaters: the port
 # buffer, the repair's buffers and the inverter after the flop's QN. The chain, up to the first
-# net that also feeds the scan chain, follows its pin to the north edge, its cells spread evenly
-# on the line from the cell before it to the pin, and legalization then finds them room among the
-# frozen cells.
+# net that also feeds the scan chain, follows its pin to the north edge, its cells spread on the
+# line from the cell before it to the pin, and legalization then finds them room among the frozen
+# cells. ECO_REPEATER_PLAN says how they spread:
+#   spread  evenly, the last at the pin, so that the flop drives the first stretch (the 1.06 GHz
+#           grade's revision)
+#   driver  the first beside the cell before it and the last at the pin, the rest evenly between,
+#           so that the flop, a weak SDFHx1, drives only its neighbour: at 1.15 GHz its QN took
+#           190 ps over half of a 118 um run (runs/grade_1150.rst)
+set repeater_plan [flow_env ECO_REPEATER_PLAN spread]
+if {$repeater_plan ni {spread driver}} { error "ECO_REPEATER_PLAN is '$repeater_plan', not spread or driver" }
 remove_fillers
 set rows {}
 foreach row [$block getRows] { lappend rows [[$row getBBox] yMin] }
@@ -186,7 +193,11 @@ foreach name $names slot [lrange $slots 0 [expr {[llength $names] - 1}]] {
     set index 0
     foreach inst $chain {
         incr index
-        set share [expr {double($index) / $count}]
+        if {$repeater_plan eq "spread"} {
+            set share [expr {double($index) / $count}]
+        } else {
+            set share [expr {$count > 1 ? double($index - 1) / ($count - 1) : 0.0}]
+        }
         place_near $inst [expr {$from_x + $share * ($to_x - $from_x)}] [expr {$from_y + $share * ($top_row - $from_y)}]
         lappend moved $inst
     }
