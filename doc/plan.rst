@@ -297,6 +297,61 @@ packet crosses the link at an edge where the input logic is in reset. Section
 Reset of Bandicoot-EMLU interface gives the edge at which each part enters and
 leaves reset.
 
+
+Timing at 1.15 GHz
+------------------
+
+The same RTL is also closed at 1.15 GHz, 869 ps at SS, with every other
+target unchanged: corners, derates, uncertainty, the top's port budgets in
+ns, utilization, outline, layers, skew and IR drop. The 74 ps that the
+shorter period takes come off every register path and every path from or
+to a top port, since those budgets do not follow the period. Inside a
+partition the chain ports keep their 300 ps, because the chain budgets are
+the period less 330 ps (613 ps at 1.06 GHz, 539 ps at 1.15 GHz); the
+crossing between two partitions then loses the 74 ps at the top. The table
+takes the worst setup slack of each class of path at SS from the sign-off
+runs of release 1.1 (``scripts/slack_classes`` on each run's timing table)
+and subtracts 74 ps where the class loses it.
+
+====================================================  =========  =========  =======
+Class of path                                         1.06 GHz   at 869 ps  Outcome
+====================================================  =========  =========  =======
+partition: hash into the bank address                 +83.6 ps   +9.6 ps    narrow
+partition: segment select                             +121.3 ps  +47.3 ps   holds
+partition: compare into the match register +157.9 ps  +83.9      ps         holds
+partition: action read and result slot                +395.4 ps  +321.4 ps  holds
+partition: chain inputs and outputs                   +103.4 ps  +103.4 ps  holds
+top: chain crossings between partitions               +115.6 ps  +41.6 ps   holds
+top: arbiter's 1,088-bit select                       +164.8 ps  +90.8 ps   holds
+top: return wire to the landing register              +283.4 ps  +209.4 ps  holds
+top: input ports (360 ps)                             +170.3 ps  +96.3 ps   holds
+top: output ports (380 ps)                            +134.7 ps  +60.7 ps   holds
+ECO: scan input into ``u_stage0`` (470 ps) +60.1 ps   -13.9      ps         loses
+ECO: parser inputs (470 ps)                           +69.3 ps   -4.7 ps    loses
+ECO: result outputs (500 ps)                          +90.7 ps   +16.7 ps   narrow
+flat: whole unit, base revision                       +74.7 ps   +0.7 ps    narrow
+ECO flat: result outputs                              +30.8 ps   -43.2 ps   loses
+====================================================  =========  =========  =======
+
+The base top's worst input port is the scan input into ``u_stage0``, whose
+path ends at the partition's pin. The return wire, which the trial netlist put at +78
+to +110 ps at placement at 943 ps, was retimed through the south strip's
+registers before release 1.0 and has room. The losers are the ECO
+revision's port paths, whose budgets leave 869 - 470 - 30 = 369 ps for an
+input and 339 ps for an output from the mean register arrival, and flat
+timing of the revision, which counts the result outputs from the mean of
+all the unit's registers.
+
+The clock decides a large part of this. The registers' clock arrives about
+530 ps after the clock pin at SS, and the trunk's head, root and half
+buffers are the only part that two partitions in different rows share, so
+a path between them carries 5% of the rest on each side, about 40 ps of the
+cycle. A shorter tree wins back 5% of what it saves on each side: the
+1.15 GHz tree (Clocking and reset) clocks the partitions' registers at
+499 ps and the top's at 511 ps (routed, SS), against 535 ps and 552 ps at
+1.06 GHz, which gives back about 4 ps a path. Fewer levels or a trunk on M7
+alone would gain a few ps more and were not needed.
+
 Power
 -----
 
