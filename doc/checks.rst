@@ -31,6 +31,9 @@ Target                       Script                Checks                       
 ``check-scan``               ``scan_shift``        every chain shifts its pattern through   0 wrong bits
 ``check-targets``            ``design_targets``    SLVT share, channels, M7 tracks          35%, 12 um, two thirds
 ``check-flat-timing``        ``flat_timing``       flat setup, hold and skew, SS and FF     0 ps, 0 ps, 100 ps
+``check-flat-timing-eco``    ``flat_timing``       the same on the ECO revision             0 ps, 0 ps, 100 ps
+``check-release-1-1``        ``md5sum``            the 1.06 GHz routed DEFs against         same content
+                                                   release 1.1's
 ``check-ir-estimate``        ``ir_estimate``       top's drop to the partitions' pins       1.5% per rail
 ``check-ir-budget``          ``ir_budget``         top's own cells plus the partitions'     1.5% per rail
                                                    spread current
@@ -198,6 +201,26 @@ and the SS parasitics that each level's sign-off run extracted
 sessions of their own (``flat-timing-func``, ``flat-timing-shift``). Use
 ``make -k`` to see both when the first fails. The log holds the worst setup
 and hold path of each corner in full.
+
+``make check-flat-timing-eco`` runs the same script on the ECO revision:
+its ``7_result_north.v``, the SS parasitics of its own sign-off run and the
+revision's SDCs, and its verdict lines read ``flat_timing_eco_func`` and
+``flat_timing_eco_shift``. ``make signoff`` runs both at every grade. The
+port budgets count from the mean arrival over every register of the unit,
+most of them inside the partitions, so a top port whose register is clocked
+later than that mean reads lower here than in the top's own sign-off run,
+which counts from the top's registers. On the 1.15 GHz revision that gap was
+about 50 ps at the result ports.
+
+Speed grades
+------------
+
+Every check runs at the grade that ``GRADE`` names and writes to that
+grade's folder (``build/checks_1150`` at 1.15 GHz). ``make
+check-release-1-1`` rebuilds the 1.06 GHz grade's routed DEFs of the
+partition, the base top and the ECO revision and compares them with the MD5
+sums of release run ``release-1.1`` in ``runs/release_1_1.md5``. It fails on
+any difference, and ``make signoff`` runs it first.
 
 Top IR estimate
 ---------------
@@ -462,6 +485,9 @@ Check                        Bad input                                          
 ``check-flat-timing``        placed netlists without parasitics                      fails, as designed
 ``check-flat-timing``        routed ``closure-1`` top (registers 33 ps early)        hold skew 117.6 ps
 ``check-flat-timing``        top SDC with an early net derate of 0.97                fails, derates differ
+``check-flat-timing-eco``    the 1.15 GHz revision before its fixes, ``eco-1150-b``   setup -36.2 ps (func)
+``check-release-1-1``        the sums with the partition's digest changed in one     ``emlu_stage/5_route.def:
+                             digit                                                   FAILED``
 ``check-ir-estimate``        the earlier layout's top, one strap pair in each band   2.20% on each rail
 ``check-ir-budget``          the closure-3 top (no mesh in the strips)               1.61% VDD, 1.86% VSS
 ``check-ir-budget``          a top-cells report of another layout's DEF              fails, "run on another

@@ -280,3 +280,80 @@ as serious, L4 as serious and ruled, L5 as moderate.
        onto the trunk. Port paths still hold most of the buffers (see
        the hold counts in Checks and results).
      - ``make check-hold-count``; the partition's whole sign-off run
+
+Review of the 1.15 GHz clock change
+-----------------------------------
+
+The change to the top's register tree for the 1.15 GHz grade (plan,
+Clocking and reset) was read against the specification and the changed plan
+alone. C1 was raised as serious, C2 to C4 as moderate, C5 and C6 as minor.
+The figures below come from the development runs of ``runs/grade_1150.rst``
+and are checked again by the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - The change was made because the top's registers came 21 ps late at
+       FF, and the plan gave no routed FF figure for the new tree. A late
+       capture at FF eats the hold budget of the return path from
+       ``u_stage7`` into the south strip's registers and of the scan hop
+       from ``u_stage7`` into the top's flops.
+     - serious
+     - Measured on the routed tap-grown tree: the top's registers' mean
+       is 3.8 ps after the partitions' at FF and 11.9 ps at SS. Flat hold
+       at FF is +74.5 ps out of ``u_stage7`` in both modes, and +8.1 ps
+       (func) and +6.6 ps (shift) into ``u_stage0``, with the sign-off
+       command's parasitics. The return path holds 5,571 hold
+       buffers (4,662 at 1.06 GHz), since the partitions' registers now
+       launch a little ahead of the top's.
+     - ``make check-flat-timing`` (boundary hold at SS and FF, both
+       modes), ``make check-hold-count``
+   * - C2
+     - The 33 ps routing allowance was measured on a tree grown from the
+       registers' centre, and the new tree has another shape.
+     - moderate
+     - Measured on the routed new tree: the tree step put the registers
+       8.3 ps after the partitions' and routing 11.9 ps after, so routing
+       took 29 ps off the estimate. The allowance stays at 33 ps.
+     - flat arrival means of both register sets at SS and FF (run record)
+   * - C3
+     - The plan's insertion figures did not reconcile, and it did not say
+       where the delay steps go. At the partition taps they lie on the
+       unshared path and scale with the corner.
+     - moderate
+     - The plan now gives the step cell, its place ahead of every
+       partition tap, and the tree step's pin and register arrivals for
+       each tree. The skew between joined registers stays under the limit
+       with them (next row).
+     - ``make check-flat-timing``; the sign-off clock checks
+   * - C4
+     - The 1.06 GHz grade keeps its tree only by a setting whose default
+       the plan did not give.
+     - moderate
+     - The flow's default is the 1.06 GHz release's (centre). The rebuilt
+       1.06 GHz routed DEFs have release 1.1's MD5 sums, so every clock
+       cell stands where it stood.
+     - ``make check-release-1-1``, in ``make signoff``
+   * - C5
+     - The balance works on means, and the limit is on skew.
+     - minor
+     - Flat skew between joined registers is 80.3 ps (hold, SS) and the
+       arrival spread 76.2 ps (SS), against 100 ps.
+     - ``make check-flat-timing``
+   * - C6
+     - The plan left out the tap's coordinates, whether the mux goes back,
+       the RC set at FF, and the arrival at the port registers.
+     - minor
+     - The plan gives the tap's place, (180.0, 509.5) um, and says that
+       the mux goes back before the trunk is built. ASAP7 has one set of
+       extraction rules for both corners. The input and output registers'
+       routed means are 512.1 ps and 501.8 ps at SS. The grade's ECO
+       revision keeps the base's tree: none of its 375 clock cells differs.
+     - ``make check-eco-clock`` at the grade

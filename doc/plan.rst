@@ -265,17 +265,32 @@ At 1.15 GHz the tree builder, grown from the registers' centre, put the root
 of the registers' tree there, at (81.6, 575.6) um, and its first branches
 back beside the trunk column, about 200 um of wire after the register tap.
 The registers then came 137 ps after the partitions' registers before any
-delay step, the balance put five delay buffers ahead of every partition tap
-(three at 1.06 GHz), and the insertion at the registers rose to about 620 ps
-at the tree step. Routed, the top's registers came 21 ps after the
-partitions' at FF while level at SS, since the detour's wire scales less
-between the corners than the cells. So at that grade the builder grows the
-tree while the mux stands at the register tap's place, 2 um east of the
-trunk column in the middle row of ``u_stage0``, where the trunk feeds the
-tree: its root and first branches then sit by the tap, two delay steps
-balance it, and the registers' insertion is about 550 ps at the tree step.
-The 1.06 GHz grade keeps its release's tree (the setting
-``TOP_TREE_ORIGIN`` in the Makefile).
+delay step. The balance puts its delay steps (one BUFx2_ASAP7_75t_R each)
+ahead of every partition tap, so they lie on the part of the tree that two
+partitions do not share, and it took five of them. The tree step's figures
+at SS were these:
+
+=========================  ============  ==============  ===========  ============
+Tree                       delay steps   partition pins  registers    routed, FF
+=========================  ============  ==============  ===========  ============
+1.06 GHz, centre-grown     3             356.9 ps        565.7 ps     +3.7 ps
+1.15 GHz, centre-grown     5             412.5 ps        619.3 ps     +21.3 ps
+1.15 GHz, tap-grown        2             333.7 ps        552.1 ps     +3.8 ps
+=========================  ============  ==============  ===========  ============
+
+The last column is the routed mean of the top's registers less that of the
+partitions' registers at FF, timed flat. The centre-grown tree's detour is
+mostly wire, which scales less between the corners than the cells, so its
+registers came 21 ps late at FF while level at SS. At 1.15 GHz the builder
+therefore grows the tree while the mux stands at the register tap's place,
+(180.0, 509.5) um, 2 um east of the trunk column in the middle row of
+``u_stage0``, where the trunk feeds the tree. The mux goes back beside the
+clock pin before the trunk is built, as before. The routing allowance still
+holds: the tap-grown tree's step put the registers 8.3 ps after the
+partitions' and routing put them 11.9 ps after at SS, so routing took 29 ps
+off the estimate against the 33 ps allowed. The 1.06 GHz grade keeps its
+release's tree, grown from the centre, which is the flow's default (the
+setting ``TOP_TREE_ORIGIN`` in the Makefile).
 
 Hold between partitions is budgeted once. Each output keeps 36 ps after the
 mean arrival at FF, and each partition's constraints give ``in_*`` a minimum
