@@ -156,7 +156,7 @@ check-ir-budget:
 	    --stage-report $(IR_STAGE_REPORT) --setrc $(PLATFORM_DIR)/setRC.tcl \
 	    --tech-lef $(KIT_LEF)/asap7_tech_1x_201209.lef > $(CHECK_DIR)/ir_budget_estimate.log || status=$$?; \
 	    if [ $$status -gt 1 ]; then cat $(CHECK_DIR)/ir_budget_estimate.log; exit $$status; fi
-	@scripts/ir_budget --top-cells $(IR_TOP_CELLS_DIR)/report.json --def $(IR_TOP_DEF) \
+	@scripts/ir_budget --top-cells $(IR_TOP_CELLS_DIR)/report.json --name emlu_top$(G)-top-cells --def $(IR_TOP_DEF) \
 	    --estimate $(CHECK_DIR)/ir_budget_estimate.log | tee $(CHECK_DIR)/ir_budget.log
 
 # Where the sign-off ir check's drop lies: its terminals, the worst other node, the
