@@ -127,6 +127,31 @@ layout tool does, from a later mean clock arrival and a longer setup time at
 the partition's pins. With 10 ps the stage left them at -0.4 ps in the
 sign-off.
 
+
+At 1.15 GHz
+-----------
+
+The grade's revision is made by the same stage from ``emlu_top_1150``'s
+routed database, with two settings of its own (``mk/eco.mk``). Run on the
+grade's base as at 1.06 GHz, it left the result ports at -1.9 ps in the
+layout tool and -36.2 ps in flat timing. The worst port,
+``result_vector[144]``, had its SDFHx1 drive half of a 118 um run to the
+moved inverter, 189.5 ps from clock to ``QN``.
+
+- ``ECO_REPEATER_PLAN = driver`` puts the first cell of each chain beside
+  the cell before it and the last at the pin, the rest evenly between. The
+  flop then drives only its neighbour.
+- ``ECO_SETUP_MARGIN = 90`` makes the repair aim at 90 ps over the layout
+  tool's own timing of the ports. Flat timing counts the port budgets from
+  the mean arrival over all the unit's registers, most of them inside the
+  partitions, and read the result ports about 50 ps lower than the layout
+  tool, which counts from the top's registers alone.
+
+With both, flat timing of the revision passes at +6.7 ps (func, SS) on the
+parasitics of its sign-off run, and 7.96% of the base's cells change. The
+1.06 GHz revision keeps the even spread and the 40 ps margin
+(``runs/grade_1150.rst``).
+
 RTL and tests
 -------------
 

@@ -26,6 +26,14 @@ checkout of commit ``f08e679``; its routed databases are those of the
 sign-off runs ``release-1.0-stage``, ``release-1.0-top`` and
 ``release-1.0-eco``.
 
+The 1.15 GHz grade's views are gathered the same way in
+``build/handoff_1150`` (``make GRADE=1150 handoff``), from the grade's own
+layouts, and the release run ``release-1.2`` (``runs/release_1_2.rst``)
+built them. Their abstracts have the outlines and the pins of the 1.06 GHz
+views, shape for shape, and obstructions that follow the grade's own
+routing. The timing models, parasitics and constraints are the grade's, and
+the partitions' clock arrives earlier (Clocking and reset in the plan).
+
 ==========  =============================  =====================================================
 View        Files                          Made from
 ==========  =============================  =====================================================

@@ -13,7 +13,7 @@ Ports of ``emlu_top``
 =====================  =====  ===========  ============================================
 Port                   Dir    Width        Use
 =====================  =====  ===========  ============================================
-``clk``                in     1            core clock, 943 ps
+``clk``                in     1            core clock, 943 ps (869 ps at 1.15 GHz)
 ``rst_n``              in     1            reset, asserted low, asynchronous assert
 ``parser_valid``       in     1            parser link: a packet is offered
 ``parser_ready``       out    1            parser link: the unit takes the packet
