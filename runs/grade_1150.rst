@@ -43,8 +43,11 @@ First build at 869 ps
 --------------------
 
 Run ``grade-1150-a`` built every level at 869 ps with the 1.06 GHz
-settings. The partition closed at once: synthesis estimated 4 ps in hand,
-the flow's routed slack was +50.5 ps (+86.1 ps at 943 ps), hold +14.2 ps.
+settings. The partition closed at once, within the budget's +9.6 ps on its
+hash path: synthesis estimated 4 ps in hand, the flow read +102.3 ps at
+placement (ideal clocks), +27.1 ps after the tree and +50.5 ps routed
+(+86.1 ps at 943 ps), with hold at +14.2 ps and no router marker. Its
+layout did not change after this run.
 The top's flow ended at +53.7 ps, the ECO revision's at +8.8 ps. Flat timing
 of the base, with the wires extracted by OpenROAD, failed:
 
@@ -177,3 +180,35 @@ tap-grown tree brings the top's registers closer to each other and to the
 partitions, so the scan hops and gated branches need fewer. The return path
 needs more: the partitions' registers now launch about 4 ps (FF) ahead of
 the top's, and each of the 1,088 bits has almost no wire to hide it.
+
+Release attempt
+---------------
+
+Run ``release-1.2-attempt-1`` was one ``make signoff`` from a clean checkout
+of commit ``526e4d9`` with an empty build folder. An earlier start on
+``dc09d42`` was stopped after 30 minutes, because
+``scripts/ir_estimate`` did not follow the configuration's includes to the
+feed points and ``check-ir-budget`` would have failed at the end (fixed in
+``526e4d9``). The attempt:
+
+- rebuilt the 1.06 GHz routed DEFs, which matched release 1.1's MD5 sums
+  (all three ``OK``);
+- built the 1.15 GHz grade, whose routed DEFs have the same MD5 sums as the
+  development builds above (``grade-1150-b`` and ``eco-1150-d``);
+- passed the partition's whole run with ``--record`` (``SIGNOFF PASS
+  emlu_stage_1150: 27 passed``; the rows are in ``runs/signoff.csv`` and the
+  excerpt in ``signoff/reports/emlu_stage_1150.txt``) and the top's ir run on
+  its own cells (``ir`` PASS);
+- died about an hour into the tops' whole runs, when the build machine's disk
+  filled (``OSError: [Errno 28] No space left on device`` in the revision's
+  drc check). Both tops had passed 23 checks each by then, drc among them for
+  the base top, and neither run gave a verdict.
+
+The disk then held the release 1.1 build, this attempt's build, the
+development builds of both grades, a CI clone and three old grid attempts.
+The grid attempts, the CI clone, an old retest and the attempt's build were
+removed, which left 49 GB free. No release run of the grade has finished, so
+release 1.2 is not made and ``v1.2`` is not tagged.
+
+The checks that the attempt did not reach were then run alone on the
+development build, whose routed DEFs are the same:

@@ -72,3 +72,22 @@ release-1.1-top-cells,emlu_top,sign-off (--only ir) at 1 uW per partition in mak
 release-1.1-checks,emlu_top,project checks in make signoff from a clean checkout of 11efcf2,+74.7,0,+13.6,,,,,all PASS: reset latency scan targets; flat timing skew 86.0 ps spread 82.6 ps; IR budget 1.09/1.12%; hold buffers 2769 and 10778; ECO cells 8.52% clock 0.5 ps budgets 470/500 EQUIVALENT; partition bench on netlists 6 of 6
 drc-seeds-stage,emlu_stage,sign-off (--only drc) seeds 1 to 16 on the release partition layout,,,,,0,,,with the whole run 174 of 234 windows checked; no marker beyond the stock classes; the rest over the SRAMs (tool row)
 drc-seed-top-1,emlu_top,sign-off (--only drc --seed 1) on the mesh layout (same DEF as release-1.1),,,,,0,,,512 windows in 5882 s on 4 cores; with the release whole run 775 of 2556 checked; no marker beyond the stock classes (tool row)
+flat-eco-1060,emlu_top_eco,flat timing of the 1.06 GHz ECO revision on release-1.1's build and the parasitics of its whole runs,+30.8,0,+13.6,,,,,func PASS; shift PASS +688.4; skew 86.0 ps; worst result_vector[33] (register 540 ps late against the partitions' 461 ps early)
+check-release-1-1-dev,emlu_top,1.06 GHz routed DEFs rebuilt in the main build with the grade's SDCs and stamps,,,,,,,,partition top and ECO DEFs have release-1.1's MD5 sums (again after each later change)
+grade-1150-a-stage,emlu_stage,layout at 869 ps (flow's routed timing),+50.5,0,+14.2,,0,21746,,synthesis estimate +4 ps; 15955 cells synthesized
+grade-1150-a-top,emlu_top,layout at 869 ps with the 1.06 GHz settings (flow's timing),+53.7,0,+14.2,,0,250178,,register tree grown from the registers' centre: 5 delay steps; registers 619.3 ps at the tree step; flat (OpenROAD wires) FAIL 22.0/-4.2/105.2
+grade-1150-a-eco,emlu_top_eco,revision on grade-1150-a (flow's timing),+8.8,0,+14.2,,,,,result ports
+grade-1150-b-top,emlu_top,register tree grown from the register tap's place (flow's timing),+26.6,0,+14.2,94 tracks (global route),0,250178,,2 delay steps; registers 552.1 ps at the tree step; flat PASS 21.3/9.6/78.5 (OpenROAD wires) and 11.6/8.1/80.3 (sign-off parasitics)
+timing-top-1150-b,emlu_top,sign-off --only timing on grade-1150-b,+42.2,0,,,,,,slack 42 of 42 items; worst u_stage3 to u_stage4 crossing
+eco-1150-b,emlu_top_eco,revision on grade-1150-b as at 1.06 GHz (flow's timing),-1.9,-2.0,+14.2,,,,,flat -36.2 ps (result_vector[144]: SDFHx1 drives half of a 118 um run)
+eco-1150-c,emlu_top_eco,ECO_REPEATER_PLAN driver (flow's timing),+46.9,0,+12.7,,,,,flat -5.0 ps (result_valid); cells 7.96%
+timing-eco-1150-c,emlu_top_eco,sign-off --only timing on eco-1150-c,+49.4,0,,,,,,slack 42 of 42 items; scan_in[5] into u_stage0; parser inputs +56.8; result outputs +58.4
+eco-1150-d,emlu_top_eco,ECO_SETUP_MARGIN 90 (flow's timing),+48.9,0,+12.8,,,,,flat +11.3 ps (OpenROAD wires) and +6.7 ps (sign-off parasitics); cells 7.96%
+signoff-stage-1150,emlu_stage,sign-off (whole with deck) at 869 ps without --record,+50.8,0,+13.8,,0,21746,23178,28 passed; record failed (no row yet); 59.6 mW; IR 0.44%
+checks-1150-dev,emlu_top,project checks on grade-1150-b and eco-1150-d,,,,,,,,all PASS: SLVT 1.8% and 0.0%; hold buffers 2448 and 9246; ECO cells 7.96% clock +0.1 ps EQUIVALENT budgets 470/500; partition bench at 0.869 ns 6 of 6; IR budget 1.10/1.11%
+flat-1150-b,emlu_top,flat timing of grade-1150-b with the parasitics of timing-top-1150-b and signoff-stage-1150,+11.6,0,+8.1,,,,,func PASS 11.6/8.1/80.3 (worst result_vector[47] at 380 ps); shift PASS 443.8/6.6/80.8; spread 79.7 ps (SS)
+timing-eco-1150-d,emlu_top_eco,sign-off --only timing on eco-1150-d,+52.2,0,+12.4,,,,,slack 42 of 42 items; port-register skew 10.9 ps
+flat-eco-1150-d,emlu_top_eco,flat timing of eco-1150-d with the parasitics of timing-eco-1150-d and signoff-stage-1150,+6.7,0,+8.1,,,,,func PASS 6.7/8.1/80.3; shift PASS 443.8/6.6/80.8
+ir-top-cells-1150,emlu_top,sign-off --only ir at 1 uW per partition on grade-1150-b,,,,,,,,ir PASS 0.41% VDD 0.42% VSS
+release-1.2-attempt-1,emlu_top,make signoff from a clean checkout of 526e4d9,,,,,,,,1.06 GHz DEFs OK (release-1.1 MD5); partition SIGNOFF PASS; top-cells ir PASS; tops' whole runs died on a full disk after 23 passed checks each (drc PASS on the base top)
+release-1.2-attempt-1-stage,emlu_stage,sign-off (whole with deck and --record) at 869 ps in release-1.2-attempt-1,+50.8,0,+13.8,,0,21746,23178,SIGNOFF PASS 27 passed; 59.6 mW; IR 0.44%; port-register skew 32.6 ps

@@ -14,6 +14,21 @@ emlu_stage,setup_slack_ns,0.083615
 emlu_stage,synth_cells,16006
 emlu_stage,timed_endpoints,31538
 emlu_stage,wire_length_um,301484
+emlu_stage_1150,bench_passes_per_cycle,1
+emlu_stage_1150,bench_workload_end_ns,10255.5
+emlu_stage_1150,bench_workload_start_ns,8482.74
+emlu_stage_1150,cell_area_um2,3817
+emlu_stage_1150,core_area_um2,21289.1
+emlu_stage_1150,die_area_um2,21746.4
+emlu_stage_1150,excepted_endpoints,0
+emlu_stage_1150,exceptions,2
+emlu_stage_1150,hold_slack_ns,0.013832
+emlu_stage_1150,period_ns,0.869
+emlu_stage_1150,power_mw,59.6288
+emlu_stage_1150,setup_slack_ns,0.050812
+emlu_stage_1150,synth_cells,15950
+emlu_stage_1150,timed_endpoints,31538
+emlu_stage_1150,wire_length_um,298815
 emlu_top,bench_passes_per_cycle,1
 emlu_top,bench_workload_end_ns,11128.8
 emlu_top,bench_workload_start_ns,9205.09
