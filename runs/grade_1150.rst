@@ -40,7 +40,7 @@ registers, the mean of the whole unit, at 461 ps (early). The base's flat
 run reads +74.7 ps, since its result ports sit beside the output register.
 
 First build at 869 ps
---------------------
+---------------------
 
 Run ``grade-1150-a`` built every level at 869 ps with the 1.06 GHz
 settings. The partition closed at once, within the budget's +9.6 ps on its
@@ -168,7 +168,7 @@ partition, total                        2,769        2,448
 top: scan hops (shift)                  2,415        1,011
 top: gated branches                     544          326
 top: ports and partition pins (func)    7,812        7,901
-top: from ``u_stage7``'s ``out_vector``  4,662        5,571
+top: from ``u_stage7``'s ``out_vector`` 4,662        5,571
 top: from ``parser_key``                2,459        1,788
 top, total                              10,778       9,246
 ======================================  ===========  ===========
@@ -201,8 +201,8 @@ feed points and ``check-ir-budget`` would have failed at the end (fixed in
   its own cells (``ir`` PASS);
 - died about an hour into the tops' whole runs, when the build machine's disk
   filled (``OSError: [Errno 28] No space left on device`` in the revision's
-  drc check). Both tops had passed 23 checks each by then, drc among them for
-  the base top, and neither run gave a verdict.
+  drc check). Each top had passed 24 checks by then, drc among them for the
+  base top and frozen for the revision, and neither run gave a verdict.
 
 The disk then held the release 1.1 build, this attempt's build, the
 development builds of both grades, a CI clone and three old grid attempts.
@@ -212,3 +212,29 @@ release 1.2 is not made and ``v1.2`` is not tagged.
 
 The checks that the attempt did not reach were then run alone on the
 development build, whose routed DEFs are the same:
+
+================  ==============  ===========================================
+Run               Level           Result
+================  ==============  ===========================================
+partial-top-1150  base top        routing PASS (5 of 5); ir OPEN on its
+                                  ``tool:`` rows: 3.53% VDD at ``u_stage3``'s
+                                  terminal, 3.58% VSS at ``u_stage6``'s
+partial-eco-1150  ECO revision    routing PASS (5 of 5), drc PASS (3 of 3,
+                                  512 of 2,556 windows); ir OPEN, the same
+                                  figures as the base
+================  ==============  ===========================================
+
+::
+
+    OPEN  ir           0 of 2 items passed, 2368 s
+            fail drop/VDD: 3.5274 % (at most 1.5), 24.7 mV at u_stage3 (88.344, 114.837)
+            fail drop/VSS: 3.5753 % (at most 1.5), 25 mV at u_stage6 (267.624, 378.567)
+    PASS  routing      5 of 5 items passed, 2652 s
+
+With the timing-only runs above, every check of the tops' whole runs has now
+passed on these layouts at least once, except ``ir`` at the terminals (its
+``tool:`` rows; ``make check-ir-budget`` passes at 1.10% and 1.11%) and the
+``levels``, ``goals`` and ``record`` checks, which only a whole run makes.
+None of this is a verdict: the release run, one ``make signoff`` from a
+clean checkout with at least 35 GB free, is still to be made, and ``v1.2``
+tagged on its commit.

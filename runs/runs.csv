@@ -89,5 +89,9 @@ flat-1150-b,emlu_top,flat timing of grade-1150-b with the parasitics of timing-t
 timing-eco-1150-d,emlu_top_eco,sign-off --only timing on eco-1150-d,+52.2,0,+12.4,,,,,slack 42 of 42 items; port-register skew 10.9 ps
 flat-eco-1150-d,emlu_top_eco,flat timing of eco-1150-d with the parasitics of timing-eco-1150-d and signoff-stage-1150,+6.7,0,+8.1,,,,,func PASS 6.7/8.1/80.3; shift PASS 443.8/6.6/80.8
 ir-top-cells-1150,emlu_top,sign-off --only ir at 1 uW per partition on grade-1150-b,,,,,,,,ir PASS 0.41% VDD 0.42% VSS
-release-1.2-attempt-1,emlu_top,make signoff from a clean checkout of 526e4d9,,,,,,,,1.06 GHz DEFs OK (release-1.1 MD5); partition SIGNOFF PASS; top-cells ir PASS; tops' whole runs died on a full disk after 23 passed checks each (drc PASS on the base top)
+release-1.2-attempt-1,emlu_top,make signoff from a clean checkout of 526e4d9,,,,,,,,1.06 GHz DEFs OK (release-1.1 MD5); partition SIGNOFF PASS; top-cells ir PASS; tops' whole runs died on a full disk after 24 passed checks each (drc on the base top and frozen on the ECO revision among them)
 release-1.2-attempt-1-stage,emlu_stage,sign-off (whole with deck and --record) at 869 ps in release-1.2-attempt-1,+50.8,0,+13.8,,0,21746,23178,SIGNOFF PASS 27 passed; 59.6 mW; IR 0.44%; port-register skew 32.6 ps
+partial-top-1150,emlu_top,sign-off --only routing ir on grade-1150-b after release-1.2-attempt-1,,,,,,,,routing PASS 5 of 5; ir OPEN on its tool rows: 3.53% VDD at u_stage3 3.58% VSS at u_stage6 (terminals)
+partial-eco-1150,emlu_top_eco,sign-off --only routing ir drc on eco-1150-d after release-1.2-attempt-1,,,,,0,,,routing PASS 5 of 5; drc PASS 3 of 3 (512 of 2556 windows); ir OPEN on its tool rows (same figures as the base)
+ci-land,emlu_top,make ci in a fresh clone of 23d3ce1 with an empty HOME,,,,,,,,10 passed 0 failed in 6 min 17 s
+ci-dc09d42,emlu_top,make ci in a fresh clone of dc09d42 with an empty HOME,,,,,,,,10 passed 0 failed in 9 min 14 s (three groups; the grade's group new)
