@@ -95,3 +95,4 @@ partial-top-1150,emlu_top,sign-off --only routing ir on grade-1150-b after relea
 partial-eco-1150,emlu_top_eco,sign-off --only routing ir drc on eco-1150-d after release-1.2-attempt-1,,,,,0,,,routing PASS 5 of 5; drc PASS 3 of 3 (512 of 2556 windows); ir OPEN on its tool rows (same figures as the base)
 ci-land,emlu_top,make ci in a fresh clone of 23d3ce1 with an empty HOME,,,,,,,,10 passed 0 failed in 6 min 17 s
 ci-dc09d42,emlu_top,make ci in a fresh clone of dc09d42 with an empty HOME,,,,,,,,10 passed 0 failed in 9 min 14 s (three groups; the grade's group new)
+sdc-retest-1150,emlu_top_eco,sign-off --only sdc of signoff/emlu_top_eco_1150.toml with the base's 360/380 ps SDCs in place of the revision's (config in the build folder),,,,,,,,sdc PASS 21 of 21: the named 470/500 ps entries still bind nothing (tool row eco_port_budgets stays)

@@ -84,9 +84,9 @@ Also open, as `tool:` rows in `signoff/pending`:
 
 - The sign-off's sdc check does not hold the ECO revision to its named port
   budgets: it passes the revision with the base's 360/380 ps SDCs (runs
-  `sdc-retest-1.6d`, `sdc-retest-2` and `sdc-retest-3`, version 1.6d). `make
-  check-eco-budgets`, which CI runs, stands in. The 1.15 GHz revision uses
-  the same SDCs.
+  `sdc-retest-1.6d`, `sdc-retest-2` and `sdc-retest-3`, version 1.6d, and
+  `sdc-retest-1150` on the 1.15 GHz revision). `make check-eco-budgets`,
+  which CI runs, stands in. The 1.15 GHz revision uses the same SDCs.
 - The deck does not reach every window: on a large die the drc check runs
   on a fifth of the 10 um windows, drawn with a weight for those that hold
   more wires. At 1.06 GHz the partition's whole run and 16 seeds checked 174
