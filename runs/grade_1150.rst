@@ -235,6 +235,7 @@ With the timing-only runs above, every check of the tops' whole runs has now
 passed on these layouts at least once, except ``ir`` at the terminals (its
 ``tool:`` rows; ``make check-ir-budget`` passes at 1.10% and 1.11%) and the
 ``levels``, ``goals`` and ``record`` checks, which only a whole run makes.
-None of this is a verdict: the release run, one ``make signoff`` from a
-clean checkout with at least 35 GB free, is still to be made, and ``v1.2``
-tagged on its commit.
+None of this was a verdict. The release run, one ``make signoff`` from a
+clean checkout with over 35 GB free, was made afterwards as ``release-1.2``
+on commit ``52a299a`` (tag ``v1.2``): it gave the whole runs' verdicts and
+the grade's figures (``runs/release_1_2.rst``).

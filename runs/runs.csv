@@ -96,3 +96,10 @@ partial-eco-1150,emlu_top_eco,sign-off --only routing ir drc on eco-1150-d after
 ci-land,emlu_top,make ci in a fresh clone of 23d3ce1 with an empty HOME,,,,,,,,10 passed 0 failed in 6 min 17 s
 ci-dc09d42,emlu_top,make ci in a fresh clone of dc09d42 with an empty HOME,,,,,,,,10 passed 0 failed in 9 min 14 s (three groups; the grade's group new)
 sdc-retest-1150,emlu_top_eco,sign-off --only sdc of signoff/emlu_top_eco_1150.toml with the base's 360/380 ps SDCs in place of the revision's (config in the build folder),,,,,,,,sdc PASS 21 of 21: the named 470/500 ps entries still bind nothing (tool row eco_port_budgets stays)
+release-1.2-attempt-2,emlu_top,make signoff from a clean checkout of 52a299a in the machine's cache folder,,,,,,,,exit 0 in 1 h 58 min; every verdict figure and check as release-1.2 but the sign-off's lock check not applicable in each run (no locked limits beside the checkout); made again as release-1.2
+release-1.2,emlu_top,make signoff from a clean checkout of 52a299a (tag v1.2) in the work folder,,,,,,,,exit 0 in 2 h 13 min; 1.06 GHz DEFs OK (release-1.1 MD5); partition SIGNOFF PASS; base top and ECO revision SIGNOFF OPEN on ir alone (tool rows); every project check PASS
+release-1.2-stage,emlu_stage,sign-off (whole with deck and --record) at 869 ps in release-1.2,+50.8,0,+13.8,,0,21746,23178,SIGNOFF PASS 28 passed incl. lock; 59.6 mW; IR 0.44%; port-register skew 32.6 ps
+release-1.2-top,emlu_top,sign-off (whole with deck and --record) at 869 ps in release-1.2,+42.2,0,+13.5,,0,250178,38990,SIGNOFF OPEN: ir alone on its tool rows (3.53% VDD 3.58% VSS at the terminals); 28 passed incl. lock levels goals; 497.1 mW; port-register skew 11.4 ps
+release-1.2-eco,emlu_top_eco,sign-off (whole with deck and --record) at 869 ps in release-1.2,+52.2,0,+12.4,,0,250178,39037,SIGNOFF OPEN: ir alone on its tool rows (same grid and figures as the base); 29 passed incl. lock frozen equiv rtl levels goals; 497.0 mW; port-register skew 10.9 ps
+release-1.2-top-cells,emlu_top,sign-off (--only ir) at 1 uW per partition in release-1.2,,,,,,,,ir PASS 0.41% VDD 0.42% VSS
+release-1.2-checks,emlu_top,project checks at 869 ps in release-1.2,+11.6,0,+8.1,,,,,all PASS: reset latency scan targets (SLVT 1.8% and 0.0%); flat timing base +11.6/+8.1 ps and ECO +6.7/+8.1 ps skew 80.3 ps spread 79.7 ps; IR budget 1.10/1.11%; hold buffers 2448 and 9246; ECO cells 7.96% clock 0.1 ps budgets 470/500 EQUIVALENT; partition bench on netlists 6 of 6

@@ -46,6 +46,23 @@ emlu_top,setup_slack_ns,0.11564
 emlu_top,synth_cells,15476
 emlu_top,timed_endpoints,48974
 emlu_top,wire_length_um,1.0286e+06
+emlu_top_1150,bench_passes_per_cycle,1
+emlu_top_1150,bench_workload_end_ns,10255.5
+emlu_top_1150,bench_workload_start_ns,8482.74
+emlu_top_1150,cell_area_um2,5141.68
+emlu_top_1150,core_area_um2,249986
+emlu_top_1150,die_area_um2,250178
+emlu_top_1150,die_aspect,1.97436
+emlu_top_1150,excepted_endpoints,8
+emlu_top_1150,exceptions,8
+emlu_top_1150,hold_slack_ns,0.013543
+emlu_top_1150,max_delays_ns,0.869
+emlu_top_1150,period_ns,0.869
+emlu_top_1150,power_mw,497.066
+emlu_top_1150,setup_slack_ns,0.042245
+emlu_top_1150,synth_cells,15469
+emlu_top_1150,timed_endpoints,48974
+emlu_top_1150,wire_length_um,1.00601e+06
 emlu_top_eco,bench_passes_per_cycle,1
 emlu_top_eco,bench_workload_end_ns,11128.8
 emlu_top_eco,bench_workload_start_ns,9205.09
@@ -63,3 +80,20 @@ emlu_top_eco,setup_slack_ns,0.060101
 emlu_top_eco,synth_cells,15476
 emlu_top_eco,timed_endpoints,48974
 emlu_top_eco,wire_length_um,979895
+emlu_top_eco_1150,bench_passes_per_cycle,1
+emlu_top_eco_1150,bench_workload_end_ns,10255.5
+emlu_top_eco_1150,bench_workload_start_ns,8482.74
+emlu_top_eco_1150,cell_area_um2,5166.07
+emlu_top_eco_1150,core_area_um2,249986
+emlu_top_eco_1150,die_area_um2,250178
+emlu_top_eco_1150,die_aspect,1.97436
+emlu_top_eco_1150,excepted_endpoints,8
+emlu_top_eco_1150,exceptions,8
+emlu_top_eco_1150,hold_slack_ns,0.012424
+emlu_top_eco_1150,max_delays_ns,0.869
+emlu_top_eco_1150,period_ns,0.869
+emlu_top_eco_1150,power_mw,496.978
+emlu_top_eco_1150,setup_slack_ns,0.052192
+emlu_top_eco_1150,synth_cells,15469
+emlu_top_eco_1150,timed_endpoints,48974
+emlu_top_eco_1150,wire_length_um,963080

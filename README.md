@@ -8,8 +8,8 @@ up in as many passes round the pipeline, and table writes and cuckoo moves
 arrive in-band as configuration packets. The unit is eight identical
 hardened stage partitions (`emlu_stage`, five SRAMs each) under a top
 (`emlu_top`). The same RTL is closed at two speed grades: 1.06 GHz (943 ps
-at SS), released, and 1.15 GHz (869 ps at SS), closed in development runs
-and not yet released. Each grade has a base top and an ECO revision
+at SS), released as 1.1, and 1.15 GHz (869 ps at SS), released as 1.2. Each
+grade has a base top and an ECO revision
 (`emlu_top_eco`) that moves the result bus to the north edge.
 
 ![Top level after routing](doc/images/emlu_top_routed.png)
@@ -40,33 +40,35 @@ scoreboard are placed differently. The placed top is
 
 ## Status
 
-Release 1.1 is tagged `v1.1` on commit `11efcf2`, and release 1.0 `v1.0` on
-`bd4d012`. Release 1.1's figures come from the release run `release-1.1`
+Release 1.2 is tagged `v1.2` on commit `52a299a`, release 1.1 `v1.1` on
+`11efcf2`, and release 1.0 `v1.0` on `bd4d012`. Release 1.1's figures come from the release run `release-1.1`
 (`runs/release_1_1.rst`): one `make signoff` from a clean checkout of that
 commit with an empty build folder, which rebuilt every level to GDS, ran the
 sign-off command's whole run with the deck at each level, the top's ir check
 on its own cells alone, and the project's own checks.
 
-The 1.15 GHz grade is closed in development runs but not released: its
-release run `release-1.2-attempt-1` (commit `526e4d9`) died when the build
-machine's disk filled, an hour into the tops' whole runs
-(`runs/grade_1150.rst`, Release attempt). So release 1.2 is not made and
-`v1.2` is not tagged. That attempt rebuilt the 1.06 GHz routed DEFs with
-release 1.1's MD5 sums and passed the 1.15 GHz partition's whole run.
+Release 1.2's figures come from the release run `release-1.2`
+(`runs/release_1_2.rst`): one `make signoff` from a clean checkout of
+`52a299a` with an empty build folder, which rebuilt the 1.06 GHz routed DEFs
+and found them identical by content (MD5) to release 1.1's, then built the
+1.15 GHz grade to GDS, ran the sign-off command's whole run with the deck
+at each of its levels, the top's ir check on its own cells alone, and the
+project's own checks at the grade. Two earlier starts did not make the
+release (`runs/release_1_2.rst`, Attempts).
 
-| Level | 1.06 GHz (run `release-1.1`) | 1.15 GHz |
+| Level | 1.06 GHz (run `release-1.1`) | 1.15 GHz (run `release-1.2`) |
 |---|---|---|
-| partition | **SIGNOFF PASS** | **SIGNOFF PASS** (`release-1.2-attempt-1-stage`) |
-| base top | **SIGNOFF OPEN**, not signed off: `ir` alone, on its `tool:` rows | no whole run has finished: its release run died on a full disk after 24 passed checks, the deck among them; run alone after it, `ir` is open on its `tool:` rows and routing passes |
-| ECO revision | **SIGNOFF OPEN**, not signed off: `ir` alone, on its `tool:` rows | no whole run has finished: its release run died on a full disk after 24 passed checks, `frozen` among them; run alone after it, `ir` is open on its `tool:` rows, and routing and the deck pass |
+| partition | **SIGNOFF PASS** | **SIGNOFF PASS** |
+| base top | **SIGNOFF OPEN**, not signed off: `ir` alone, on its `tool:` rows | **SIGNOFF OPEN**, not signed off: `ir` alone, on its `tool:` rows |
+| ECO revision | **SIGNOFF OPEN**, not signed off: `ir` alone, on its `tool:` rows | **SIGNOFF OPEN**, not signed off: `ir` alone, on its `tool:` rows |
 
 No top is signed off at either grade. At 1.06 GHz the IR drop reads 3.36%
 on VDD and 3.41% on VSS at the partitions' terminals against 1.5%: the
 sign-off check loads each whole partition at one node, and most of that
 drop lies along the last microns of the partition's own pins (the
 partition's own run reads 0.53% at 1.06 GHz and 0.44% at 1.15 GHz). At
-1.15 GHz it reads 3.53% on VDD and 3.58% on VSS, again at the terminals (run
-`partial-top-1150`). These stand in `signoff/pending` as `tool:` rows. `make check-ir-budget`
+1.15 GHz it reads 3.53% on VDD and 3.58% on VSS, again at the terminals
+(runs `release-1.2-top` and `release-1.2-eco`). These stand in `signoff/pending` as `tool:` rows. `make check-ir-budget`
 stands in for them: it adds the top's own cells' drop, from the sign-off ir
 check with every partition at 1 uW (`make ir-top-cells`), to the drop of the
 partitions' current spread over their area (`make check-ir-estimate`). It
@@ -75,7 +77,7 @@ passes at both grades:
 | Grade | Top's own cells (VDD, VSS) | Partitions spread | Sum (VDD, VSS) | Runs |
 |---|---|---|---|---|
 | 1.06 GHz | 0.43%, 0.46% | 0.66% (56.88 mW each) | 1.09%, 1.12% | `release-1.1` |
-| 1.15 GHz | 0.41%, 0.42% | 0.69% (59.63 mW each) | 1.10%, 1.11% | `ir-top-cells-1150`, `checks-1150-dev` |
+| 1.15 GHz | 0.41%, 0.42% | 0.69% (59.63 mW each) | 1.10%, 1.11% | `release-1.2` |
 
 The top's grid is an M5/M6 mesh in the strips and the rows between the
 columns under M7 straps (`doc/plan.rst`, Power; `runs/power_grid.rst`).
@@ -110,13 +112,9 @@ Weaknesses of the evidence, written down and not counted as passes:
 - The 1.15 GHz top holds 5,571 hold buffers on the return path from
   `u_stage7` (4,662 at 1.06 GHz). They were counted by kind, not compared
   path by path.
-- The 1.15 GHz tops' figures come from development runs: the sign-off
-  command's timing alone on the same routed DEFs, its whole runs of the
-  release attempt up to the crash, and its routing, ir and deck checks run
-  alone after it. The tops' whole runs have not finished at this grade.
 - The top mutant 95 survives (`doc/verification.rst`).
 
-Closed at 1.06 GHz: every other check of the whole runs, among them setup
+Closed at both grades: every other check of the whole runs, among them setup
 and hold at every corner in both modes, LVS, routing with no marker, the
 partitions' levels check, the frozen check of the ECO revision, the outline
 goals and the mutants. The project's own checks all pass at both grades:
@@ -124,8 +122,8 @@ reset, latency, scan shift, targets, flat timing of both revisions in both
 modes at SS and FF, the IR budget, hold counts, the ECO revision's cell
 count, clock comparison, equivalence and budgets, and the partition
 testbench on the partition's netlists (`runs/release_1_1.rst`,
-`runs/grade_1150.rst`). Flat timing of the 1.06 GHz ECO revision was run on
-release 1.1's build.
+`runs/release_1_2.rst`). Flat timing of the 1.06 GHz ECO revision was run on
+release 1.1's build (`runs/grade_1150.rst`), after that release.
 
 The flat-timing check measures the skew between joined registers without
 the clock uncertainty that the timer's report adds, leaves the clock gates'
@@ -140,37 +138,38 @@ review S2 (`runs/rtl_freeze.rst`). The 1.15 GHz grade changed no RTL.
 The 1.06 GHz figures come from the release run `release-1.1` and its
 checks (`runs/release_1_1.rst`, commit `11efcf2`); the routed DEFs of that
 grade rebuild with the same MD5 sums from the current sources (`make
-check-release-1-1`). The 1.15 GHz figures come from the development runs of
-`runs/grade_1150.rst` on commit `526e4d9`'s layouts, named in the last
-column. The runs are recorded in `runs/runs.csv` and `runs/signoff.csv`.
+check-release-1-1`, last in `release-1.2`). The 1.15 GHz figures come from
+the release run `release-1.2` (`runs/release_1_2.rst`, commit `52a299a`):
+the last column names its whole run (`-stage`, `-top`, `-eco`) or its
+project checks (`checks`). The runs are recorded in `runs/runs.csv` and `runs/signoff.csv`.
 
 | Target | Limit | 1.06 GHz base | 1.06 GHz ECO | 1.15 GHz base | 1.15 GHz ECO | Run (1.15 GHz) |
 |---|---|---|---|---|---|---|
-| clock, partition | 943 ps; 869 ps | setup +83.6 ps, hold +13.6 ps | same partition | setup +50.8 ps, hold +13.8 ps | same partition | release-1.2-attempt-1-stage |
-| clock, top (partitions by their views) | 943 ps; 869 ps | setup +115.6 ps (SS), hold +13.8 ps (FF), both modes | setup +60.1 ps, hold +13.8 ps | setup +42.2 ps (SS), hold +13.5 ps (FF), both modes | setup +52.2 ps, hold +12.4 ps | timing-top-1150-b, timing-eco-1150-d |
-| flat timing | 0 ps | setup +74.7 ps (func, SS), hold +13.6 ps (FF) | setup +30.8 ps, hold +13.6 ps (flat-eco-1060) | setup +11.6 ps, hold +8.1 ps | setup +6.7 ps, hold +8.1 ps | flat-1150-b, flat-eco-1150-d |
-| skew across the hierarchy | at most 100 ps | 86.0 ps between joined registers (SS, hold), 82.6 ps spread (SS) | 86.0 ps; within 0.5 ps of the base | 80.3 ps between joined registers, 79.7 ps spread (SS) | 80.3 ps; within 0.1 ps of the base | flat-1150-b, checks-1150-dev |
-| port budgets | 360/380 ps (base); 470/500 ps (ECO) | met (sdc, slack) | met (slack); budgets in both SDCs | met (slack; sdc 21 of 21) | met (slack); budgets in both SDCs | timing runs, release-1.2-attempt-1 |
-| throughput | at least 0.98 passes per cycle | 1.00 | 1.00 | 1.00 | 1.00 | release-1.2-attempt-1-stage (bench) |
-| partition cells | estimate 26,000; synthesized at most 52,000 | 16,006 synthesized, 24,570 placed | same partition | 15,950 synthesized, 23,178 placed | same partition | release-1.2-attempt-1-stage |
-| partition utilization | 48% | 48.4% of the core, die 21,746 um² | same partition | 48.1%, die 21,746 um² | same partition | release-1.2-attempt-1-stage |
-| top outline | at most 256,000 um², height over width 1.8 to 2.2 | 250,178 um², 1.97 | same outline | same outline | same outline | checks-1150-dev |
-| SLVT share | at most 35% | 1.0% partition, 0.0% top | | 1.8% partition, 0.0% top | | checks-1150-dev |
-| channels | at most 12 um between neighbouring partitions | 4.05 um in a column, 8.64 um between the columns | same | 4.05 um in a column, 8.64 um between the columns | same | checks-1150-dev |
-| M7 kept for the chip | a third of the tracks | 1,854 of 5,562 blocked; top's wires on 2,475 of the 3,708 left, none on the reserve | | top's wires on 2,448 of the 3,708 left, none on the reserve | | checks-1150-dev |
-| port-register skew, top | 5% or 30 ps | 16.6 ps | 16.7 ps | 11.4 ps | 10.9 ps | timing-top-1150-b, timing-eco-1150-d |
-| static IR drop | 1.5% partition, 1.5% top | 0.53% partition; top **3.41%** at a terminal (open), 1.09%/1.12% by the budget check | same grid and figures | 0.44% partition; top **3.58%** at a terminal (open); 1.10%/1.11% by the budget check | same grid and figures | release-1.2-attempt-1-stage, partial runs, checks-1150-dev |
-| power (workload) | stated SRAM power included | 56.9 mW partition; 474.1 mW unit | 474.0 mW unit | 59.6 mW partition | | release-1.2-attempt-1-stage |
-| hold buffers | as few as the causes allow | 2,769 partition, 10,778 top | | 2,448 partition, 9,246 top | | checks-1150-dev |
-| ECO changes | under 15% of the top's cells; no flop or clock cell | | 8.52%; no flop, clock cell or partition changed | | 7.96% (3,103 of 38,998); none changed | checks-1150-dev |
-| ECO clock | within 5 ps of the base, SS and FF | | none of 397 clock cells differs; register mean +0.2 ps | | none of 375 clock cells differs; register mean +0.1 ps (SS), -0.0 ps (FF) | checks-1150-dev |
-| ECO equivalence | netlist equal to the frozen RTL | | EQUIVALENT | | EQUIVALENT | checks-1150-dev |
-| latency | 7 per partition, 62 per pass, 4 return | 6, 51, 2 cycles | unchanged logic | 6, 51, 2 cycles | unchanged logic | checks-1150-dev |
-| reset assertion | synchronized before any register | 0 unsynchronized loads | unchanged logic | 0 | unchanged logic | checks-1150-dev |
-| scan shift | every chain | 8 chains, 0 wrong bits | unchanged chains | 8 chains, 0 wrong bits | unchanged chains | checks-1150-dev |
-| partition testbench on netlists | 0 failed runs | 6 of 6 | | 6 of 6 at 0.869 ns | | checks-1150-dev |
-| coverage | 90% lines and branches | 100%, 100% | same RTL | 100%, 100% (partition run) | same RTL | release-1.2-attempt-1-stage |
-| mutants | 85% of 30, 70% of 20 | partition 100%, 100%; top 100%, 95% (survivor listed) | same RTL | partition 100%, 100% (96.7% and 100% by its own testbench alone) | same RTL | release-1.2-attempt-1-stage |
+| clock, partition | 943 ps; 869 ps | setup +83.6 ps, hold +13.6 ps | same partition | setup +50.8 ps, hold +13.8 ps | same partition | release-1.2-stage |
+| clock, top (partitions by their views) | 943 ps; 869 ps | setup +115.6 ps (SS), hold +13.8 ps (FF), both modes | setup +60.1 ps, hold +13.8 ps | setup +42.2 ps (SS), hold +13.5 ps (FF), both modes | setup +52.2 ps, hold +12.4 ps | release-1.2-top, release-1.2-eco |
+| flat timing | 0 ps | setup +74.7 ps (func, SS), hold +13.6 ps (FF) | setup +30.8 ps, hold +13.6 ps (flat-eco-1060) | setup +11.6 ps (func, SS), hold +8.1 ps (FF) | setup +6.7 ps, hold +8.1 ps | checks |
+| skew across the hierarchy | at most 100 ps | 86.0 ps between joined registers (SS, hold), 82.6 ps spread (SS) | 86.0 ps; within 0.5 ps of the base | 80.3 ps between joined registers (SS, hold), 79.7 ps spread (SS) | 80.3 ps, 79.7 ps; within 0.1 ps of the base | checks |
+| port budgets | 360/380 ps (base); 470/500 ps (ECO) | met (sdc, slack) | met (slack); budgets in both SDCs | met (sdc, slack) | met (slack); budgets in both SDCs | release-1.2-top, release-1.2-eco, checks |
+| throughput | at least 0.98 passes per cycle | 1.00 | 1.00 | 1.00 | 1.00 | release-1.2-top, release-1.2-eco (bench) |
+| partition cells | estimate 26,000; synthesized at most 52,000 | 16,006 synthesized, 24,570 placed | same partition | 15,950 synthesized, 23,178 placed | same partition | release-1.2-stage |
+| partition utilization | 48% | 48.4% of the core, die 21,746 um² | same partition | 48.1% of the core, die 21,746 um² | same partition | release-1.2-stage |
+| top outline | at most 256,000 um², height over width 1.8 to 2.2 | 250,178 um², 1.97 | same outline | 250,178 um², 1.97 | same outline | release-1.2-top, release-1.2-eco |
+| SLVT share | at most 35% | 1.0% partition, 0.0% top | | 1.8% partition, 0.0% top | | checks |
+| channels | at most 12 um between neighbouring partitions | 4.05 um in a column, 8.64 um between the columns | same | 4.05 um in a column, 8.64 um between the columns | same | checks |
+| M7 kept for the chip | a third of the tracks | 1,854 of 5,562 blocked; top's wires on 2,475 of the 3,708 left, none on the reserve | | 1,854 of 5,562 blocked; top's wires on 2,448 of the 3,708 left, none on the reserve | | checks |
+| port-register skew, top | 5% or 30 ps | 16.6 ps | 16.7 ps | 11.4 ps | 10.9 ps | release-1.2-top, release-1.2-eco |
+| static IR drop | 1.5% partition, 1.5% top | 0.53% partition; top **3.41%** at a terminal (open), 1.09%/1.12% by the budget check | same grid and figures | 0.44% partition; top **3.58%** at a terminal (open), 1.10%/1.11% by the budget check | same grid and figures | release-1.2-stage, release-1.2-top, release-1.2-eco, checks |
+| power (workload) | stated SRAM power included | 56.9 mW partition; 474.1 mW unit | 474.0 mW unit | 59.6 mW partition; 497.1 mW unit | 497.0 mW unit | release-1.2-stage, release-1.2-top, release-1.2-eco |
+| hold buffers | as few as the causes allow | 2,769 partition, 10,778 top | | 2,448 partition, 9,246 top | | checks |
+| ECO changes | under 15% of the top's cells; no flop or clock cell | | 8.52%; no flop, clock cell or partition changed | | 7.96% (3,103 of 38,998); no flop, clock cell or partition changed | checks, release-1.2-eco (frozen) |
+| ECO clock | within 5 ps of the base, SS and FF | | none of 397 clock cells differs; register mean +0.2 ps | | none of 375 clock cells differs; register mean +0.1 ps (SS), -0.0 ps (FF) | checks |
+| ECO equivalence | netlist equal to the frozen RTL | | EQUIVALENT | | EQUIVALENT | checks |
+| latency | 7 per partition, 62 per pass, 4 return | 6, 51, 2 cycles | unchanged logic | 6, 51, 2 cycles | unchanged logic | checks |
+| reset assertion | synchronized before any register | 0 unsynchronized loads | unchanged logic | 0 unsynchronized loads | unchanged logic | checks |
+| scan shift | every chain | 8 chains, 0 wrong bits | unchanged chains | 8 chains, 0 wrong bits | unchanged chains | checks |
+| partition testbench on netlists | 0 failed runs | 6 of 6 | | 6 of 6 at 0.869 ns | | checks |
+| coverage | 90% lines and branches | 100%, 100% | same RTL | 100%, 100% | 100%, 100% | release-1.2-stage, release-1.2-top, release-1.2-eco |
+| mutants | 85% of 30, 70% of 20 | partition 100%, 100%; top 100%, 95% (survivor listed) | same RTL | partition 100%, 100%; top 100%, 95% (survivor listed) | 100%, 95% (same survivor) | release-1.2-stage, release-1.2-top, release-1.2-eco |
 
 ## Build and test
 
@@ -202,8 +201,8 @@ on its own cells alone beside them, and then the project's own checks and
 the hand-off views. `make signoff`, the release run, first rebuilds the
 1.06 GHz routed DEFs and compares them with release 1.1's MD5 sums (`make
 check-release-1-1`), then runs `make signoff-1150`, outside CI. It takes
-about three hours on this machine's 15 cores and needs over 30 GB of build
-folder. `make drc-seed-stage-N` and `make drc-seed-top-N` run the deck alone
+about two and a quarter hours on this machine's 15 cores (2 h 13 min in
+`release-1.2`) and fills about 29 GB of build folder; leave 35 GB free. `make drc-seed-stage-N` and `make drc-seed-top-N` run the deck alone
 with another draw of windows, and `make check-drc-windows` lists the windows
 that those runs and the whole runs checked (`doc/checks.rst`, Deck coverage). `make model` runs the
 protocol models.
