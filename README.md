@@ -41,8 +41,8 @@ scoreboard are placed differently. The placed top is
 ## Status
 
 Release 1.2 is tagged `v1.2` on commit `52a299a`, release 1.1 `v1.1` on
-`11efcf2`, and release 1.0 `v1.0` on `bd4d012`. Release 1.1's figures come from the release run `release-1.1`
-(`runs/release_1_1.rst`): one `make signoff` from a clean checkout of that
+`11efcf2`, and release 1.0 `v1.0` on `bd4d012`. Release 1.1's figures come
+from the release run `release-1.1` (`runs/release_1_1.rst`): one `make signoff` from a clean checkout of that
 commit with an empty build folder, which rebuilt every level to GDS, ran the
 sign-off command's whole run with the deck at each level, the top's ir check
 on its own cells alone, and the project's own checks.
@@ -68,8 +68,8 @@ sign-off check loads each whole partition at one node, and most of that
 drop lies along the last microns of the partition's own pins (the
 partition's own run reads 0.53% at 1.06 GHz and 0.44% at 1.15 GHz). At
 1.15 GHz it reads 3.53% on VDD and 3.58% on VSS, again at the terminals
-(runs `release-1.2-top` and `release-1.2-eco`). These stand in `signoff/pending` as `tool:` rows. `make check-ir-budget`
-stands in for them: it adds the top's own cells' drop, from the sign-off ir
+(runs `release-1.2-top` and `release-1.2-eco`). These stand in
+`signoff/pending` as `tool:` rows. `make check-ir-budget` stands in for them: it adds the top's own cells' drop, from the sign-off ir
 check with every partition at 1 uW (`make ir-top-cells`), to the drop of the
 partitions' current spread over their area (`make check-ir-estimate`). It
 passes at both grades:
@@ -95,8 +95,7 @@ Also open, as `tool:` rows in `signoff/pending`:
   of its 234 windows (those left lie over the SRAMs), and the top's whole
   run and one seed 775 of its 2,556. At 1.15 GHz only single draws were
   checked: the partition's whole run (47 windows) and each top's whole-run
-  draw (512 of 2,556, the base's in the release attempt and the revision's
-  run alone). Every run found no marker beyond the stock classes. `make
+  draw (512 of 2,556), in `release-1.2`. Every run found no marker beyond the stock classes. `make
   check-drc-windows` lists the windows each run checked.
 
 Weaknesses of the evidence, written down and not counted as passes:
@@ -140,34 +139,34 @@ checks (`runs/release_1_1.rst`, commit `11efcf2`); the routed DEFs of that
 grade rebuild with the same MD5 sums from the current sources (`make
 check-release-1-1`, last in `release-1.2`). The 1.15 GHz figures come from
 the release run `release-1.2` (`runs/release_1_2.rst`, commit `52a299a`):
-the last column names its whole run (`-stage`, `-top`, `-eco`) or its
-project checks (`checks`). The runs are recorded in `runs/runs.csv` and `runs/signoff.csv`.
+the last column names its whole runs (`release-1.2-stage`, `-top`, `-eco`)
+or its project checks (`release-1.2-checks`). The runs are recorded in `runs/runs.csv` and `runs/signoff.csv`.
 
 | Target | Limit | 1.06 GHz base | 1.06 GHz ECO | 1.15 GHz base | 1.15 GHz ECO | Run (1.15 GHz) |
 |---|---|---|---|---|---|---|
 | clock, partition | 943 ps; 869 ps | setup +83.6 ps, hold +13.6 ps | same partition | setup +50.8 ps, hold +13.8 ps | same partition | release-1.2-stage |
 | clock, top (partitions by their views) | 943 ps; 869 ps | setup +115.6 ps (SS), hold +13.8 ps (FF), both modes | setup +60.1 ps, hold +13.8 ps | setup +42.2 ps (SS), hold +13.5 ps (FF), both modes | setup +52.2 ps, hold +12.4 ps | release-1.2-top, release-1.2-eco |
-| flat timing | 0 ps | setup +74.7 ps (func, SS), hold +13.6 ps (FF) | setup +30.8 ps, hold +13.6 ps (flat-eco-1060) | setup +11.6 ps (func, SS), hold +8.1 ps (FF) | setup +6.7 ps, hold +8.1 ps | checks |
-| skew across the hierarchy | at most 100 ps | 86.0 ps between joined registers (SS, hold), 82.6 ps spread (SS) | 86.0 ps; within 0.5 ps of the base | 80.3 ps between joined registers (SS, hold), 79.7 ps spread (SS) | 80.3 ps, 79.7 ps; within 0.1 ps of the base | checks |
-| port budgets | 360/380 ps (base); 470/500 ps (ECO) | met (sdc, slack) | met (slack); budgets in both SDCs | met (sdc, slack) | met (slack); budgets in both SDCs | release-1.2-top, release-1.2-eco, checks |
+| flat timing | 0 ps | setup +74.7 ps (func, SS), hold +13.6 ps (FF) | setup +30.8 ps, hold +13.6 ps (flat-eco-1060) | setup +11.6 ps (func, SS), hold +8.1 ps (FF) | setup +6.7 ps, hold +8.1 ps | release-1.2-checks |
+| skew across the hierarchy | at most 100 ps | 86.0 ps between joined registers (SS, hold), 82.6 ps spread (SS) | 86.0 ps; within 0.5 ps of the base | 80.3 ps between joined registers (SS, hold), 79.7 ps spread (SS) | 80.3 ps, 79.7 ps; within 0.1 ps of the base | release-1.2-checks |
+| port budgets | 360/380 ps (base); 470/500 ps (ECO) | met (sdc, slack) | met (slack); budgets in both SDCs | met (sdc, slack) | met (slack); budgets in both SDCs | release-1.2-top, release-1.2-eco, release-1.2-checks |
 | throughput | at least 0.98 passes per cycle | 1.00 | 1.00 | 1.00 | 1.00 | release-1.2-top, release-1.2-eco (bench) |
 | partition cells | estimate 26,000; synthesized at most 52,000 | 16,006 synthesized, 24,570 placed | same partition | 15,950 synthesized, 23,178 placed | same partition | release-1.2-stage |
 | partition utilization | 48% | 48.4% of the core, die 21,746 um² | same partition | 48.1% of the core, die 21,746 um² | same partition | release-1.2-stage |
 | top outline | at most 256,000 um², height over width 1.8 to 2.2 | 250,178 um², 1.97 | same outline | 250,178 um², 1.97 | same outline | release-1.2-top, release-1.2-eco |
-| SLVT share | at most 35% | 1.0% partition, 0.0% top | | 1.8% partition, 0.0% top | | checks |
-| channels | at most 12 um between neighbouring partitions | 4.05 um in a column, 8.64 um between the columns | same | 4.05 um in a column, 8.64 um between the columns | same | checks |
-| M7 kept for the chip | a third of the tracks | 1,854 of 5,562 blocked; top's wires on 2,475 of the 3,708 left, none on the reserve | | 1,854 of 5,562 blocked; top's wires on 2,448 of the 3,708 left, none on the reserve | | checks |
+| SLVT share | at most 35% | 1.0% partition, 0.0% top | | 1.8% partition, 0.0% top | | release-1.2-checks |
+| channels | at most 12 um between neighbouring partitions | 4.05 um in a column, 8.64 um between the columns | same | 4.05 um in a column, 8.64 um between the columns | same | release-1.2-checks |
+| M7 kept for the chip | a third of the tracks | 1,854 of 5,562 blocked; top's wires on 2,475 of the 3,708 left, none on the reserve | | 1,854 of 5,562 blocked; top's wires on 2,448 of the 3,708 left, none on the reserve | | release-1.2-checks |
 | port-register skew, top | 5% or 30 ps | 16.6 ps | 16.7 ps | 11.4 ps | 10.9 ps | release-1.2-top, release-1.2-eco |
-| static IR drop | 1.5% partition, 1.5% top | 0.53% partition; top **3.41%** at a terminal (open), 1.09%/1.12% by the budget check | same grid and figures | 0.44% partition; top **3.58%** at a terminal (open), 1.10%/1.11% by the budget check | same grid and figures | release-1.2-stage, release-1.2-top, release-1.2-eco, checks |
+| static IR drop | 1.5% partition, 1.5% top | 0.53% partition; top **3.41%** at a terminal (open), 1.09%/1.12% by the budget check | same grid and figures | 0.44% partition; top **3.58%** at a terminal (open), 1.10%/1.11% by the budget check | same grid and figures | release-1.2-stage, release-1.2-top, release-1.2-eco, release-1.2-checks |
 | power (workload) | stated SRAM power included | 56.9 mW partition; 474.1 mW unit | 474.0 mW unit | 59.6 mW partition; 497.1 mW unit | 497.0 mW unit | release-1.2-stage, release-1.2-top, release-1.2-eco |
-| hold buffers | as few as the causes allow | 2,769 partition, 10,778 top | | 2,448 partition, 9,246 top | | checks |
-| ECO changes | under 15% of the top's cells; no flop or clock cell | | 8.52%; no flop, clock cell or partition changed | | 7.96% (3,103 of 38,998); no flop, clock cell or partition changed | checks, release-1.2-eco (frozen) |
-| ECO clock | within 5 ps of the base, SS and FF | | none of 397 clock cells differs; register mean +0.2 ps | | none of 375 clock cells differs; register mean +0.1 ps (SS), -0.0 ps (FF) | checks |
-| ECO equivalence | netlist equal to the frozen RTL | | EQUIVALENT | | EQUIVALENT | checks |
-| latency | 7 per partition, 62 per pass, 4 return | 6, 51, 2 cycles | unchanged logic | 6, 51, 2 cycles | unchanged logic | checks |
-| reset assertion | synchronized before any register | 0 unsynchronized loads | unchanged logic | 0 unsynchronized loads | unchanged logic | checks |
-| scan shift | every chain | 8 chains, 0 wrong bits | unchanged chains | 8 chains, 0 wrong bits | unchanged chains | checks |
-| partition testbench on netlists | 0 failed runs | 6 of 6 | | 6 of 6 at 0.869 ns | | checks |
+| hold buffers | as few as the causes allow | 2,769 partition, 10,778 top | | 2,448 partition, 9,246 top | | release-1.2-checks |
+| ECO changes | under 15% of the top's cells; no flop or clock cell | | 8.52%; no flop, clock cell or partition changed | | 7.96% (3,103 of 38,998); no flop, clock cell or partition changed | release-1.2-checks, release-1.2-eco (frozen) |
+| ECO clock | within 5 ps of the base, SS and FF | | none of 397 clock cells differs; register mean +0.2 ps | | none of 375 clock cells differs; register mean +0.1 ps (SS), -0.0 ps (FF) | release-1.2-checks |
+| ECO equivalence | netlist equal to the frozen RTL | | EQUIVALENT | | EQUIVALENT | release-1.2-checks |
+| latency | 7 per partition, 62 per pass, 4 return | 6, 51, 2 cycles | unchanged logic | 6, 51, 2 cycles | unchanged logic | release-1.2-checks |
+| reset assertion | synchronized before any register | 0 unsynchronized loads | unchanged logic | 0 unsynchronized loads | unchanged logic | release-1.2-checks |
+| scan shift | every chain | 8 chains, 0 wrong bits | unchanged chains | 8 chains, 0 wrong bits | unchanged chains | release-1.2-checks |
+| partition testbench on netlists | 0 failed runs | 6 of 6 | | 6 of 6 at 0.869 ns | | release-1.2-checks |
 | coverage | 90% lines and branches | 100%, 100% | same RTL | 100%, 100% | 100%, 100% | release-1.2-stage, release-1.2-top, release-1.2-eco |
 | mutants | 85% of 30, 70% of 20 | partition 100%, 100%; top 100%, 95% (survivor listed) | same RTL | partition 100%, 100%; top 100%, 95% (survivor listed) | 100%, 95% (same survivor) | release-1.2-stage, release-1.2-top, release-1.2-eco |
 
