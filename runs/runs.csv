@@ -103,3 +103,4 @@ release-1.2-top,emlu_top,sign-off (whole with deck and --record) at 869 ps in re
 release-1.2-eco,emlu_top_eco,sign-off (whole with deck and --record) at 869 ps in release-1.2,+52.2,0,+12.4,,0,250178,39037,SIGNOFF OPEN: ir alone on its tool rows (same grid and figures as the base); 29 passed incl. lock frozen equiv rtl levels goals; 497.0 mW; port-register skew 10.9 ps
 release-1.2-top-cells,emlu_top,sign-off (--only ir) at 1 uW per partition in release-1.2,,,,,,,,ir PASS 0.41% VDD 0.42% VSS
 release-1.2-checks,emlu_top,project checks at 869 ps in release-1.2,+11.6,0,+8.1,,,,,all PASS: reset latency scan targets (SLVT 1.8% and 0.0%); flat timing base +11.6/+8.1 ps and ECO +6.7/+8.1 ps skew 80.3 ps spread 79.7 ps; IR budget 1.10/1.11%; hold buffers 2448 and 9246; ECO cells 7.96% clock 0.1 ps budgets 470/500 EQUIVALENT; partition bench on netlists 6 of 6
+ci-c6d4883,emlu_top,make ci in a fresh clone of c6d4883 with an empty HOME,,,,,,,,10 passed 0 failed in 6 min 48 s; lock PASS in each of its 8 sign-off runs
