@@ -171,4 +171,8 @@ Compared with the README
 Every 1.15 GHz figure in the README's status and results table was taken
 from this run and its checks, and compared with them line by line once
 written. The 1.06 GHz figures stay those of ``release-1.1``, whose routed
-DEFs this run rebuilt with the same MD5 sums.
+DEFs this run rebuilt with the same MD5 sums, but for flat timing of the
+1.06 GHz ECO revision: that check came after release 1.1 and was run on
+release 1.1's build and its whole runs' parasitics (``flat-eco-1060``,
+``runs/grade_1150.rst``); this run did not repeat it, since it makes no
+1.06 GHz whole run.
