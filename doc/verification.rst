@@ -83,9 +83,11 @@ Run                       Covers                                                
                           fourth and every second cycle.                              lookup waited
 ``test=reset_edge``,      25 resets under traffic and table writes, ``rst_n``         common figures, and
 ``seed=12``               falling and rising 1%, 5%, 50%, 95% and 99% of a cycle      for each reset the
-                          before an edge. From edge 4 neither output may rise, even   packets and results
-                          between edges, and ``parser_ready`` must stay high once     at edges 1 to 4
-                          it is back while the first lookup is in flight.
+                          before an edge. A pulse whose phases would leave ``rst_n``  packets and results
+                          low for less than 100 ps is held for one more edge. From    at edges 1 to 4
+                          edge 4 neither output may rise, even between edges, and
+                          ``parser_ready`` must stay high once it is back while the
+                          first lookup is in flight.
 ========================  ==========================================================  ======================
 
 The common figures are printed by every run at its end: the lookups taken,
