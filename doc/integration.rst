@@ -132,7 +132,8 @@ comes from a register, ``parser_ready`` and ``result_valid`` included. The
 port budgets (see Revisions) count from the mean clock arrival at the port
 registers. Every minimum delay is 0 ps.
 
-``rst_n`` is asynchronous and is synchronized inside the unit. ``scan_mode``
+``rst_n`` is asynchronous and is synchronized inside the unit. It must stay
+low for at least 100 ps. ``scan_mode``
 and ``scan_en`` are static in each mode.
 
 Revisions

@@ -29,7 +29,9 @@ Port                   Dir    Width        Use
 =====================  =====  ===========  ============================================
 
 In functional mode ``scan_mode`` and ``scan_en`` are 0 and ``scan_clk`` is
-ignored.
+ignored. ``clk`` may stop low between edges in functional mode. The unit
+keeps its state and goes on at the next edge, and ``rst_n`` still asserts the
+synchronizer while ``clk`` is stopped.
 
 Parser link
 ~~~~~~~~~~~
@@ -38,8 +40,12 @@ A packet moves on a rising edge of ``clk`` at which ``parser_valid`` and
 ``parser_ready`` are both 1. The parser holds ``parser_valid``,
 ``parser_key`` and ``parser_meta`` until that edge. ``parser_ready`` comes
 from a register, gated only by the reset, and does not depend on
-``parser_valid`` in the same cycle, so it can fall while the parser waits. It stays high for as long as the unit can
-take a packet every cycle, which is the case while the arbiter has free slots.
+``parser_valid`` in the same cycle, so it can fall while the parser waits.
+``parser_ready`` is 1 after an edge when the skid FIFO then holds at most one
+packet, or at most two when ``parser_ready`` was 0 at that edge. A packet
+leaves the FIFO at the edge at which its first pass is granted or the decoder
+takes it. Ready therefore stays high through a full-rate stream of one-pass
+lookups or of one-slot configuration packets.
 
 A packet with ``parser_meta[127]`` = 0 is a lookup packet. A packet with
 ``parser_meta[127]`` = 1 is a configuration packet (see below). It produces
@@ -233,12 +239,13 @@ results                                   In the order of arrival on the parser 
 Reset
 -----
 
-``rst_n`` is synchronized to ``clk`` in both directions. A two-stage
-synchronizer catches it, even a pulse that no edge samples, and two plain
-flops (``reset_assert_q``, then ``reset_clean_q``) pass its output on, so that
-the assertion is synchronized too. Every other reset of the unit is taken from
-``reset_clean_q`` through one or more further registers, so the parts of the
-unit enter and leave reset at different edges. The unit has one functional
+``rst_n`` is synchronized to ``clk`` in both directions. It must stay low
+for at least 100 ps. A two-stage synchronizer catches every such pulse, also
+one that no edge samples, and two plain flops (``reset_assert_q``, then
+``reset_clean_q``) pass its output on, so that the assertion is synchronized
+too. Every other reset of the unit is taken from ``reset_clean_q`` through
+one or more further registers, so the parts of the unit enter and leave reset
+at different edges. The unit has one functional
 clock domain, so this is its only reset.
 
 Edges are the rising edges of ``clk``. Edge 1 is the first edge at which
@@ -293,7 +300,10 @@ At the ports the reset has these effects.
   result seen there is the correct result of a packet taken before the reset.
 - Packets and writes in flight are dropped. A lookup packet taken before
   the reset gives no result unless it leaves by edge 4, and a write or the
-  second half of a move may or may not have been done.
+  second half of a move may or may not have been done. Of the writes in
+  flight, those done are, in each table's banks and in its action-data
+  memory, the earliest in link order, so the clear of a move is never done
+  without its new copy.
 - Every configuration register returns to its reset value, so all tables are
   disabled and ``K`` is 1.
 - The bank and action-data memories keep their contents. They are undefined
@@ -306,13 +316,15 @@ The first packet offered after ``rst_n`` rises is taken as soon as
 Latency
 -------
 
-=========================================  =========
-Path                                       Cycles
-=========================================  =========
-stage partition, ``in_*`` to ``out_*``     6
-one pass round the loop                    51
-return, ``u_stage7`` to the arbiter        2
-=========================================  =========
+===============================================  ==================================
+Path                                             Cycles
+===============================================  ==================================
+parser link to ``result_valid``, one-pass        55 (each further pass adds 51)
+lookup, idle unit
+stage partition, ``in_*`` to ``out_*``           6
+one pass round the loop                          51
+return, ``u_stage7`` to the arbiter              2
+===============================================  ==================================
 
 Stage partition ports
 ---------------------

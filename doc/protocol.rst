@@ -61,9 +61,10 @@ g+51        landing register; the return is granted at this same edge
 g+52        ``arb_q`` loaded again with the next pass, 51 edges after g+1
 ==========  ==================================================================
 
-A finished packet goes from the landing register to the output register at
-g+52 and ``result_valid`` is high in the following cycle. A write op is
-dropped at the landing register.
+A packet that crosses the link at edge c enters the skid FIFO at edge c + 1
+and can be granted or decoded from edge c + 2. A finished packet goes from
+the landing register to the output register at g+52 and ``result_valid`` is
+high in the following cycle. A write op is dropped at the landing register.
 
 Grant rule
 ----------
