@@ -104,3 +104,7 @@ release-1.2-eco,emlu_top_eco,sign-off (whole with deck and --record) at 869 ps i
 release-1.2-top-cells,emlu_top,sign-off (--only ir) at 1 uW per partition in release-1.2,,,,,,,,ir PASS 0.41% VDD 0.42% VSS
 release-1.2-checks,emlu_top,project checks at 869 ps in release-1.2,+11.6,0,+8.1,,,,,all PASS: reset latency scan targets (SLVT 1.8% and 0.0%); flat timing base +11.6/+8.1 ps and ECO +6.7/+8.1 ps skew 80.3 ps spread 79.7 ps; IR budget 1.10/1.11%; hold buffers 2448 and 9246; ECO cells 7.96% clock 0.1 ps budgets 470/500 EQUIVALENT; partition bench on netlists 6 of 6
 ci-c6d4883,emlu_top,make ci in a fresh clone of c6d4883 with an empty HOME,,,,,,,,10 passed 0 failed in 6 min 48 s; lock PASS in each of its 8 sign-off runs
+bench-reset-pulse-before,emlu_top,sign-off (--only lock design bench) at 943 ps on b9a121b,,,,,,,,bench 16 of 16 PASS; lock FAIL (the testbench differs from the locked copy); two reset_edge rounds 1 edge and 57 ps low; 29 packets and 13 results at edges 1 to 4
+bench-reset-pulse,emlu_top,sign-off (--only lock design bench) at 943 ps,,,,,,,,lock PASS; bench 16 of 16 PASS; the two short reset_edge rounds held 2 edges (1000 ps); 28 packets and 13 results at edges 1 to 4
+bench-reset-pulse-1150,emlu_top_1150,sign-off (--only lock design bench) at 869 ps,,,,,,,,lock PASS; bench 16 of 16 PASS; the two short reset_edge rounds held 2 edges; 28 packets and 13 results at edges 1 to 4
+ci-14dc9fa,emlu_top,make ci in a fresh clone of 14dc9fa with an empty HOME,,,,,,,,10 passed 0 failed in 6 min 23 s; top mutants with survivor 95 alone; lock not applicable in its runs (clone not beside the locked limits)

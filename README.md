@@ -56,6 +56,15 @@ at each of its levels, the top's ir check on its own cells alone, and the
 project's own checks at the grade. Two earlier starts did not make the
 release (`runs/release_1_2.rst`, Attempts).
 
+After release 1.2 the documents and one testbench run changed, and no RTL,
+constraint or layout. The top testbench's `reset_edge` run now holds `rst_n`
+low for at least 100 ps, the least low time that the interface states
+(`runs/reset_pulse.rst`). The bench passes 16 of 16 runs with it at both
+grades (runs `bench-reset-pulse`, `bench-reset-pulse-1150`), and CI ran the
+lock, bench, coverage and mutant checks on the new commit. The release runs
+were not repeated. Their tags hold the old testbench, which no longer matches
+the locked copy, so the sign-off command's lock check fails on them now.
+
 | Level | 1.06 GHz (run `release-1.1`) | 1.15 GHz (run `release-1.2`) |
 |---|---|---|
 | partition | **SIGNOFF PASS** | **SIGNOFF PASS** |
