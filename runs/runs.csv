@@ -108,3 +108,4 @@ bench-reset-pulse-before,emlu_top,sign-off (--only lock design bench) at 943 ps 
 bench-reset-pulse,emlu_top,sign-off (--only lock design bench) at 943 ps,,,,,,,,lock PASS; bench 16 of 16 PASS; the two short reset_edge rounds held 2 edges (1000 ps); 28 packets and 13 results at edges 1 to 4
 bench-reset-pulse-1150,emlu_top_1150,sign-off (--only lock design bench) at 869 ps,,,,,,,,lock PASS; bench 16 of 16 PASS; the two short reset_edge rounds held 2 edges; 28 packets and 13 results at edges 1 to 4
 ci-14dc9fa,emlu_top,make ci in a fresh clone of 14dc9fa with an empty HOME,,,,,,,,10 passed 0 failed in 6 min 23 s; top mutants with survivor 95 alone; lock not applicable in its runs (clone not beside the locked limits)
+ci-9362bc4,emlu_top,make ci in a fresh clone of 9362bc4 with an empty HOME,,,,,,,,10 passed 0 failed in 6 min 24 s; lock PASS in each of its 8 sign-off runs; top mutants with survivor 95 alone

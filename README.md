@@ -192,10 +192,11 @@ proof of the placed partition netlist against the RTL, the early sign-off
 runs of both levels, the floorplan check and the ECO revision's port budgets
 in its constraints; and at the 1.15 GHz grade the lock, design and bench
 checks of its partition and top, the partition through placement and both
-early runs. It passed ("10 passed, 0 failed", 6 min 48 s) in a fresh clone
-of commit `c6d4883` with an empty home folder (run `ci-c6d4883`), whose code
-is the current one and release 1.2's; the sign-off's lock check passed in
-each of its runs.
+early runs. It passed ("10 passed, 0 failed", 6 min 24 s) in a fresh clone
+of commit `9362bc4` with an empty home folder (run `ci-9362bc4`), whose RTL,
+constraints, testbench and scripts are the current ones; the sign-off's lock
+check passed in each of its 8 runs, and the top's mutants left only
+survivor 95.
 
 `GRADE=1060` (the default) or `GRADE=1150` picks the grade of a make call;
 the grade's period and the partition's chain budgets come from
